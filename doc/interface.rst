@@ -1,0 +1,327 @@
+Artery-XBAR interface
+=====================
+
+This document specifies what is seen at the ports and registers of
+``artery_xbar``, fully enough to verify the block from them. The ports of the
+``port_slice`` partition follow at the end, for integration.
+
+
+Top-level ports
+---------------
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ===== ======= ===================================================
+port              dir   width   description
+================= ===== ======= ===================================================
+``clk``           in    1       fabric clock, 943 ps
+``rst_n``         in    1       fabric reset, active low, asynchronous assertion
+``pclk``          in    1       APB clock, 10 ns, asynchronous to ``clk``
+``presetn``       in    1       APB reset, active low, asynchronous assertion
+``scan_en``       in    1       scan shift enable, 0 in functional use
+``test_mode``     in    1       test mode, 0 in functional use
+``scan_in``       in    37      one bit per scan chain
+``scan_out``      out   37      one bit per scan chain
+================= ===== ======= ===================================================
+
+Chains 4k to 4k+3 run through slice k (k = 0 to 7), chains 32 to 35 through the
+top's ``clk`` registers, and chain 36 through its ``pclk`` registers.
+
+AXI4 ports
+~~~~~~~~~~
+
+Each slice k (0 to 7) has an AXI4 subordinate port ``pk_s_axi_*``, driven by an
+outside manager, and an AXI4 manager port ``pk_m_axi_*``, driving an outside
+subordinate. Both have 40-bit addresses, 64-bit data and no user or region
+signals. The subordinate port has 8-bit IDs and the manager port 12-bit IDs.
+
+==================================== ===== ================================
+signal (``s_axi`` / ``m_axi``)       width notes
+==================================== ===== ================================
+``awid``, ``bid``, ``arid``, ``rid`` 8/12
+``awaddr``, ``araddr``               40
+``awlen``, ``arlen``                 8     1 to 256 beats
+``awsize``, ``arsize``               3     up to 8 bytes
+``awburst``, ``arburst``             2     FIXED, INCR, WRAP
+``awlock``, ``arlock``               1     exclusive access
+``awcache``, ``arcache``             4
+``awprot``, ``arprot``               3
+``awqos``, ``arqos``                 4
+``awvalid``, ``awready``             1
+``wdata``                            64
+``wstrb``                            8
+``wlast``, ``wvalid``, ``wready``    1
+``bresp``                            2
+``bvalid``, ``bready``               1
+``rdata``                            64
+``rresp``                            2
+``rlast``, ``rvalid``, ``rready``    1
+``arvalid``, ``arready``             1
+==================================== ===== ================================
+
+AHB-Lite port
+~~~~~~~~~~~~~
+
+The bridge is an AHB-Lite subordinate for the legacy control cluster, and a
+source of fabric requests (port 8).
+
+================= ===== ======= ===================================================
+port              dir   width   description
+================= ===== ======= ===================================================
+``ahb_hsel``      in    1
+``ahb_haddr``     in    32      placed in the 40-bit space by ``AHB_UPPER``
+``ahb_htrans``    in    2
+``ahb_hwrite``    in    1
+``ahb_hsize``     in    3       byte, halfword or word
+``ahb_hburst``    in    3       ignored, every beat is a transfer of its own
+``ahb_hprot``     in    4
+``ahb_hmastlock`` in    1       ignored
+``ahb_hwdata``    in    32
+``ahb_hready``    in    1
+``ahb_hreadyout`` out   1
+``ahb_hresp``     out   1
+``ahb_hrdata``    out   32
+``ahb_hresetn``   out   1       reset to the cluster, the synchronized fabric reset
+================= ===== ======= ===================================================
+
+APB port
+~~~~~~~~
+
+================= ===== ======= ===================================================
+port              dir   width   description
+================= ===== ======= ===================================================
+``apb_psel``      in    1
+``apb_penable``   in    1
+``apb_pwrite``    in    1
+``apb_paddr``     in    12
+``apb_pwdata``    in    32
+``apb_pstrb``     in    4       ignored, registers are written whole
+``apb_pprot``     in    3       ignored
+``apb_pready``    out   1
+``apb_prdata``    out   32
+``apb_pslverr``   out   1
+================= ===== ======= ===================================================
+
+
+Registers
+---------
+
+The registers sit on the APB port. Addresses are byte offsets of 32-bit
+registers. Registers on the ``pclk`` side answer with no wait state. Registers
+on the ``clk`` side cross through a handshake synchronizer and answer after
+several ``pclk`` cycles.
+
+======= ================= ====== ==== =================================================
+offset  name              access side description
+======= ================= ====== ==== =================================================
+0x000   ``ID``            RO     pclk 0x41585842
+0x004   ``STATUS``        RO     pclk bit 0: fabric reset seen in ``pclk`` (1 while
+                                      ``rst_n`` is asserted and shortly after)
+0x008   ``AHB_UPPER``     RW     clk  bits 7:0 are address bits 39:32 of every AHB
+                                      transfer; reset 0
+0x00C   ``URGENT``        RO     clk  reserved, reads 0, writes are ignored
+0x010   ``SCRATCH``       RW     pclk 32 bits, reset 0, kept through ``rst_n``
+0x100   ``REGION_BASE``   RW     clk  region r at 0x100 + 16r: bits 27:0 are
+                                      address bits 39:12 of the first 4 KB page
+0x104   ``REGION_LIMIT``  RW     clk  bits 27:0 are address bits 39:12 of the last
+                                      4 KB page, inclusive
+0x108   ``REGION_CTRL``   RW     clk  bit 0 enable, bits 7:4 target port
+======= ================= ====== ==== =================================================
+
+Regions are numbered 0 to ``REGIONS`` - 1 (16 in this build). Unused bits read
+as 0 and every ``clk``-side register resets to 0 under ``rst_n``.
+
+An access completes with PSLVERR, and changes nothing, in these cases:
+
+* an offset that the table does not list, or a region beyond ``REGIONS``;
+* a write of ``REGION_CTRL`` whose target field is 8 or more;
+* a write to ``ID`` or ``STATUS``;
+* an access to a ``clk``-side register while the fabric reset is seen (STATUS
+  bit 0 is 1), or one that is waiting when ``rst_n`` asserts.
+
+A ``clk``-side write has taken effect in every decoder when the APB access
+completes. An address handshake at any port after that uses the new value. A
+request whose address handshake comes before the access completes uses the old
+or the new value. Base, limit and control are separate writes, so software
+disables a region before it changes it.
+
+
+Address decoding
+----------------
+
+Every slice and the bridge decode with the same table. An address hits region
+r when the region is enabled and ``BASE`` <= address[39:12] <= ``LIMIT``. The
+lowest-numbered region that hits gives the target port. An address that hits
+no region is a miss. Decoding is done once for each burst, at its address
+handshake. An AXI4 burst never crosses a 4 KB boundary, so every beat goes to
+the same target.
+
+
+AXI4 behaviour
+--------------
+
+Requests
+~~~~~~~~
+
+A request from slice s to target t appears on ``pt_m_axi`` with ID
+``{s[3:0], id[7:0]}`` (source 8 for the bridge) and with address, size, burst,
+lock, cache, protection and QoS unchanged. A request may target its own slice.
+
+An INCR burst of more than 16 beats is issued on ``m_axi`` as parts of 16 beats
+and a last part of the rest. Part k starts at the address of beat 16k of the
+original burst and has the same ID and attributes. FIXED and WRAP bursts are at
+most 16 beats and are never split.
+
+W beats are accepted only for a write whose AW has been accepted. A write is
+issued on ``m_axi`` only once all the W beats of its part have been accepted at
+``s_axi``, and its W beats follow AW on ``m_axi`` with the strobes given.
+
+Responses
+~~~~~~~~~
+
+Responses to one ID come back on ``s_axi`` in the order of its requests.
+Responses to different IDs may come back in any order, and read bursts are
+never interleaved with each other on ``s_axi`` R.
+
+* A miss is answered by the slice itself with DECERR: a write takes all its W
+  beats and gets one B with DECERR, and a read gets ``arlen`` + 1 beats of zero
+  data with DECERR. These keep their place in the order of their ID.
+* The B response of a split write carries the first code other than OKAY among
+  its parts, else OKAY. The R beats of a split read come back in order, each
+  with its own code, with RLAST only on the last beat.
+* Every other response code, EXOKAY included, is passed on as the outside
+  subordinate gave it. Exclusive access works per manager port because the
+  ``m_axi`` ID holds the source port.
+
+Ready signals
+~~~~~~~~~~~~~
+
+BREADY is high on every ``m_axi`` port when the slice is out of reset. RREADY is
+high too, except that it is low in at most one of two cycles while the slice's
+own ``s_axi`` write data are being accepted.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+============================================= =============================================
+case                                          outcome
+============================================= =============================================
+two managers write one address                each write is issued on the target's m_axi
+                                              as a whole burst; their order there is free
+two managers' requests to one subordinate     the order between sources on m_axi is free;
+                                              each source's own requests keep their order
+                                              per ID
+same ID, same source, one target              issued and answered in request order
+same ID, same source, two targets             answered in request order; the second is
+                                              issued no earlier than it was requested and
+                                              may wait for the first to complete
+exclusive read and write from two ports       each port is a separate exclusive master at
+                                              the subordinate; EXOKAY or OKAY as it says
+region reprogrammed under traffic             see Registers: old or new target, never a
+                                              mix of both within one burst
+APB access during a fabric reset              PSLVERR; STATUS bit 0 reads 1; ``SCRATCH``,
+                                              ``ID`` and ``STATUS`` still answer OKAY
+AHB transfer and AXI request to one address   the order between them at the target is free
+============================================= =============================================
+
+
+AHB-Lite behaviour
+------------------
+
+Each NONSEQ or SEQ transfer becomes one fabric request of one beat, with ID 0,
+the transfer's size, burst INCR and the address ``{AHB_UPPER[7:0],
+ahb_haddr}``. Its data use byte lanes ``ahb_haddr[2:0]`` of the 64-bit bus.
+Cache is ``{2'b00, hprot[3], hprot[2]}`` and protection ``{~hprot[0], 1'b0,
+hprot[1]}``. IDLE and BUSY transfers get a zero-wait OKAY. The bridge has one
+transfer outstanding. It holds HREADYOUT low in the data phase until the fabric
+answers, for a write too. A DECERR or SLVERR answer, or an address that misses
+every region, gets the two-cycle AHB-Lite ERROR response. ``ahb_hresetn``
+follows the synchronized fabric reset, so the cluster is in reset whenever the
+bridge is.
+
+
+Resets
+------
+
+================ ===================================================================
+reset alone      effect
+================ ===================================================================
+``rst_n``        all ``clk`` state clears: links idle, OTTs and buffers empty,
+                 credits full, region enables off, ``AHB_UPPER`` 0, and
+                 ``ahb_hresetn`` asserted. No AXI ready rises and no AXI valid is
+                 driven until the reset ends. APB accesses to ``clk``-side
+                 registers complete with PSLVERR. ``pclk``-side registers keep
+                 their values.
+``presetn``      the APB interface and its synchronizer clear, and ``SCRATCH``
+                 returns to 0. The region table and the fabric keep running. A
+                 write that is crossing when ``presetn`` asserts is applied whole
+                 or not at all.
+================ ===================================================================
+
+An AXI request whose valid is raised in the first cycle after a reset ends
+waits, with its valid held, until the slice's ready rises, which happens within
+eight cycles. Responses to requests that were outstanding when ``rst_n``
+asserted are lost with the reset.
+
+
+Performance
+-----------
+
+Latency is counted from the cycle of the handshake that completes a request at
+the source (AR, or the last W beat) to the cycle in which ARVALID or AWVALID
+rises at the target, and from the first R or B handshake at the target to the
+first RVALID or BVALID at the source.
+
+============== ============= ==============
+path           uncontended   limit
+============== ============= ==============
+read request   8 cycles      12 cycles
+write request  9 cycles      12 cycles
+read response  10 cycles     12 cycles
+write response 8 cycles      12 cycles
+============== ============= ==============
+
+Back-to-back sequential 8-beat INCR bursts of 64-bit beats from one source to
+one target, with one ID and equal attributes, take 8 cycles per burst in each
+direction. For reads this holds while the target's first R beat follows its AR
+handshake by at most 16 cycles and the beats of a burst come back to back, and
+for writes while its B follows the last W beat by at most 16 cycles.
+
+
+Slice ports
+-----------
+
+These are the ports of ``port_slice``. At the top, the ``s_axi_*`` and
+``m_axi_*`` ports of slice k are wired to ``pk_s_axi_*`` and ``pk_m_axi_*``.
+
+================= ===== ======= ===================================================
+port              dir   width   description
+================= ===== ======= ===================================================
+``clk``           in    1
+``rst_n``         in    1       synchronized fabric reset, synchronous in the slice
+``port_id``       in    3       slice number, tied at the top
+``s_axi_*``       both          AXI4 subordinate, 8-bit IDs
+``m_axi_*``       both          AXI4 manager, 12-bit IDs
+``lo_valid``      out   1       link to the crossbar
+``lo_ready``      in    1
+``lo_phase``      out   3
+``lo_data``       out   64
+``li_valid``      in    1       link from the crossbar
+``li_ready``      out   1
+``li_phase``      in    3
+``li_data``       in    64
+``cfg_we``        in    1       configuration write, one cycle
+``cfg_addr``      in    7       region number (bits 6:2) and register (bits 1:0:
+                                0 base, 1 limit, 2 control)
+``cfg_wdata``     in    28      register value, in the layout of the APB register
+``scan_en``       in    1
+``test_mode``     in    1
+``scan_in``       in    4
+``scan_out``      out   4
+================= ===== ======= ===================================================
+
+``lo_ready`` is a function of ``lo_phase`` and ``lo_data[63]`` and of registers
+in the top, and ``li_ready`` likewise of ``li_phase`` and ``li_data[63]`` and of
+registers in the slice. Every other output of either level comes from a
+register.

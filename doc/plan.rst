@@ -1,0 +1,381 @@
+Artery-XBAR implementation plan
+===============================
+
+Artery-XBAR is the nine-port fabric switch of the camera and video SoC. Ports 0
+to 7 are port slices, eight placements of one hard partition (``port_slice``).
+Each slice turns one AXI4 subordinate port (``s_axi``, driven by an outside
+manager) and one AXI4 manager port (``m_axi``, driving an outside subordinate)
+into one link to the crossbar. Port 8 is an AHB-Lite bridge at the top level
+(``artery_xbar``). The top holds the nine link input ports, the allocator, the
+crossbar data path, the bridge, the APB register block and the reset
+synchronizers. The fabric clock ``clk`` runs at 1.06 GHz (943 ps) in ASAP7.
+
+What is seen at the block's ports and registers is specified in
+the interface document (``doc/interface.rst``). This document describes the implementation: the link
+protocol, flow control, the pipeline, clocking and the floorplan.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Levels and sizes
+----------------
+
+=============== ============================= ===================== ===============
+level           instances                     own cells (estimate)  ``cells`` limit
+=============== ============================= ===================== ===============
+``port_slice``  ``u_slice0`` to ``u_slice7``  22,000                44,000
+``artery_xbar`` top                           17,000                34,000
+=============== ============================= ===================== ===============
+
+The region count ``REGIONS`` (8 to 24) is the sizing parameter. It is set in
+``rtl/artery_config.vh`` from the first synthesis and the growth seen at the
+first placement, to bring the placed total nearest 193,000 cells. The choice and
+the counts that justify it are recorded in ``runs/``.
+
+
+Link protocol
+-------------
+
+Every port meets the crossbar over one link. Each direction carries
+``valid``, ``ready``, ``phase[2:0]`` and ``data[63:0]``. The phase codes are
+those of "SNP: A New On-Chip Communication Protocol for SoC", Table 1.
+
+===== ====== ======== ==========================================
+code  phase  class    contents
+===== ====== ======== ==========================================
+000   IDLE   none     never presented with ``valid`` high
+001   RP     response response header
+010   RD     response read data beat
+011   SP     either   special phase, class in ``data[63]``
+100   CO     request  control header
+101   WA     request  write address header
+110   WD     request  write data beat
+111   RA     request  read address header
+===== ====== ======== ==========================================
+
+Sub-transactions follow the sequencing rule of the SNP paper (Section 3,
+Tables 2 and 3). A write request is {WA}-{CO}-[WD]+, a write response is RP, a
+read request is {RA}-CO, and a read response is {RP}-[RD]+. Braces mark a phase
+that restoration may omit.
+
+Header fields
+~~~~~~~~~~~~~
+
+The header phases WA, RA, CO and RP carry the routing fields at fixed
+positions, so that the crossbar decodes them without state.
+
+=============== ==========================================================
+bits            field
+=============== ==========================================================
+``data[63:60]`` destination port (0 to 8)
+``data[59:56]`` source port (0 to 8)
+``data[55:48]`` beats minus one (0 to 15)
+``data[47:40]`` zero
+=============== ==========================================================
+
+WA and RA carry the address in ``data[39:0]``. CO and RP carry the fields
+below, with every other bit zero.
+
+=============== ============== ==============
+bits            CO             RP
+=============== ============== ==============
+``data[7:0]``   AXI ID         AXI ID
+``data[9:8]``   ``size[1:0]``  response code
+``data[10]``    ``size[2]``    zero
+``data[12:11]`` burst type     zero
+``data[13]``    lock           zero
+``data[17:14]`` cache          zero
+``data[20:18]`` protection     zero
+``data[24:21]`` QoS            zero
+``data[25]``    write flag     write flag
+=============== ============== ==============
+
+The beat count of a write response is that of the write part it answers, so
+that the allocator can return its credits. An SP carries ``data[63]`` as its
+class (0 request, 1 response) and ``data[62:61]`` as its kind.
+
+======= ========= ========================================================
+kind    class     meaning
+======= ========= ========================================================
+00      request   byte strobes ``data[7:0]`` for the next WD only
+01      response  response code ``data[1:0]`` for the next RD and the
+                  beats after it, until another SP of this kind
+10      either    source marker, source port in ``data[59:56]``
+======= ========= ========================================================
+
+SP is never a beat. A WD that is not preceded by a strobe SP has all strobes
+set. The first RD of a read response takes the code of its RP, restored or sent.
+
+Restoration
+~~~~~~~~~~~
+
+The packer of each slice keeps, for each peer, the next write address, the
+next read address and the last write control. The unpacker keeps the same state
+for each source, and also the last read RP of each source. The state changes
+only when a phase is accepted on the link, never on an offer that is refused.
+After a sub-transaction of address ``a``, ``n`` beats and size ``s`` to peer
+``p``, the next address of that kind is ``a + (n << s)`` (40 bits, wrapping) if
+the burst was INCR, and is invalid otherwise.
+
+The packer omits:
+
+* WA when the burst is INCR and its address equals the peer's valid next write
+  address;
+* RA when the burst is INCR and its address equals the peer's valid next read
+  address;
+* the CO of a write when every CO field and the beat count equal the peer's
+  last write control, and the write can be sent with no header at all (below).
+  A write with WA omitted but CO present is routed by its CO.
+* the RP of a read response when its ID, code and beat count equal those of the
+  previous response-class sub-transaction on the link, and that one was a read
+  response to the same peer.
+
+The CO of a read request and the RP of a write response are never omitted.
+A write request goes with no header at all only when the previous request-class
+sub-transaction on the link was a write to the same peer with the same beat
+count, and a read response only when the previous response-class
+sub-transaction was a read response to the same peer with the same beat count.
+Otherwise the crossbar would route it with the wrong destination or count, or
+lock the output for the wrong number of beats. Nothing is omitted on a link to
+or from port 8.
+
+Routing of headerless sub-transactions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each link input port keeps, for each class, the destination, the beat count and
+the kind of the last sub-transaction. A headerless one is routed with them. Each
+output keeps, for each class, the source of the last sub-transaction that it
+carried. When the allocator grants a headerless first phase from input ``i`` to
+an output whose last source for that class is not ``i``, the output first
+carries an SP source marker of that class for one cycle. The unpacker takes
+the source of a headerless sub-transaction from the last header or marker of
+its class on its own link.
+
+Long bursts
+~~~~~~~~~~~
+
+Fabric bursts are at most 16 beats. The source slice splits an AXI4 INCR burst
+of more than 16 beats into parts of 16 beats and a last part of the rest. Part
+``k`` starts at the address of beat ``16k`` of the original burst. The
+destination sees every part as a burst of its own with the same ID. The source
+merges the responses: the B response carries the first code other than OKAY
+among the parts, else OKAY, and the R beats come back in order with RLAST on
+the last beat of the last part.
+
+
+Link timing and flow control
+----------------------------
+
+The sender keeps one register for each class and presents one of them. When
+both hold a phase it alternates between them. In a cycle where the presented
+phase is not accepted, the sender may present the other class next. The
+receiver derives ``ready`` from the class of the phase presented, from state
+held in registers, so that a request refused for want of room never holds up a
+response. This holds in both directions: ``lo_*`` from a slice to the top and
+``li_*`` from the top to a slice.
+
+Every response sinks:
+
+* a slice sends a read request only after it has reserved the response's beats
+  in its inbound buffer and an entry in its manager-side OTT, and a write
+  request only with an OTT entry;
+* the bridge has one transfer outstanding;
+* a write request leaves the source slice only when all beats of its part are
+  in the outbound buffer.
+
+Requests are granted only into room. For each output 0 to 7 the allocator keeps
+three credit counts.
+
+=============== ======= =========================================== ==================
+count           reset   deducted at the grant of                    returned at
+=============== ======= =========================================== ==================
+``ott``         32      every request, 1                            its response, 1
+``req_beats``   64      a write, its beats                          its write response
+``rsp_beats``   64      a read, its beats                           its read response
+=============== ======= =========================================== ==================
+
+A credit returns when the last phase of the destination's response passes
+through the destination's own input port. A slice frees the matching OTT entry
+and buffer space no later than that cycle.
+
+The allocator's round-robin turn stops at the first input, counted from the
+pointer, that requests the output. If the credits do not cover that request,
+no request is granted to the output until they do, and the pointer stays. A
+short request can therefore never starve a long one. Responses have their own
+arbiter and are never held back by credits.
+
+
+Units and pipeline
+------------------
+
+Slice
+~~~~~
+
+============================ ==================================================
+unit                         job
+============================ ==================================================
+AXI4 subordinate interface   AW, W and AR registers, burst splitting, B and R
+                             return in AXI order per ID
+address decoder              ``REGIONS`` regions at 4 KB granularity
+manager-side OTT             ``fakeregfile_32x46``: ID, destination, length and
+                             return order of each outstanding request
+outbound burst buffer        ``fakeregfile_128x64``: s_axi write data (request
+                             region) and m_axi read data (response region)
+packer                       picks the next phase, compares with the per-peer
+                             state and omits phases, in one cycle
+unpacker                     rebuilds omitted phases from the per-source state
+inbound burst buffer         ``fakeregfile_128x64``: write data for m_axi W
+                             (request region) and read data for s_axi R
+                             (response region)
+subordinate-side OTT         ``fakeregfile_32x46``: source, ID, length and order
+                             of each request issued on m_axi
+AXI4 manager interface       AW, W and AR to the outside subordinate, B and R back
+============================ ==================================================
+
+Each buffer has a request region and a response region of 64 entries. The write
+strobes of the request regions are kept in 64x8 register arrays, and the read
+response codes of the inbound response region in a 64x2 register array. The
+outbound buffer's one write port is shared by s_axi W and m_axi R. When both
+have a beat waiting they take turns, so a full-rate read stream can never lock
+out the slice's own write data. The inbound buffer's one read port is shared by
+m_axi W and s_axi R in the same way.
+
+Top
+~~~
+
+==================== ===========================================================
+unit                 job
+==================== ===========================================================
+link input ports     nine, each with a two-entry request queue and a two-entry
+                     response queue, and the class, destination, beats and last
+                     phase of each head
+allocator            per output and class: round-robin pointer, lock, last
+                     source, source marker; per output: credits
+crossbar data path   selection per output and class into the output registers
+AHB-Lite bridge      port 8, with its own copy of the region table
+APB register block   APB4 subordinate on ``pclk``, handshake synchronizer
+configuration bus    clk-domain broadcast of region writes to the eight slices
+reset synchronizers  ``rst_n`` in ``clk``, ``presetn`` in ``pclk``
+==================== ===========================================================
+
+The link input ports sit beside the allocator at the centre of the spine. The
+slices drive ``lo_*`` from registers and take ``li_*`` into registers. For each
+output and class, request, grant, lock and pointer update happen in one cycle,
+and the granted phase moves into the output register in the same cycle. The lock
+clears as the last phase moves, so the next grant follows with no bubble. The
+base design keeps at least 80 ps of setup slack at the slow corner on the
+allocator's endpoints, the reserve for the urgent-port change.
+
+Latency
+~~~~~~~
+
+Latency counts from the cycle of the last handshake that completes a request at
+the source's ``s_axi`` (AR, or the last W beat of a write whose AW has been
+accepted) to the cycle in which ARVALID or AWVALID rises at the destination's
+``m_axi``, and from the first R or B handshake at ``m_axi`` to the first RVALID
+or BVALID at the source's ``s_axi``. The uncontended values are fixed by the
+reference model and the RTL keeps to them exactly.
+
+=================== ======== =========================================================
+path                cycles   stages
+=================== ======== =========================================================
+read request        8        s_axi register, decode, packer and link register, input
+                             port, output register, destination link register,
+                             unpacker, m_axi register
+write request       9        as a read, with one more cycle to write the last beat
+                             into the outbound buffer
+read response       10       m_axi R register, outbound buffer write and read,
+                             packer, input port, output register, link register,
+                             inbound buffer write and read, s_axi R register
+write response      8        m_axi B register, subordinate-side OTT, packer, input
+                             port, output register, link register, unpacker, s_axi B
+=================== ======== =========================================================
+
+The limit is 12 cycles for every path.
+
+Throughput
+~~~~~~~~~~
+
+Back-to-back sequential 8-beat bursts between one pair of ports take 8 cycles
+per burst, one link phase per cycle. Writes go as WD phases alone and reads come
+back as RD phases alone, because restoration removes every header but the CO of
+each read request, which uses the other direction. Without restoration a write
+needs WA, CO and 8 WD, so 10 cycles. At 1.06 GHz and 8 bytes a beat this is
+8.5 GB/s per port and direction.
+
+The figure assumes an outside subordinate whose first R beat follows the AR
+handshake by at most 16 cycles, with the beats of a burst back to back. The
+response region of 64 beats then holds the eight bursts that are in flight over
+the round trip of about 40 cycles. A read latency above about 30 cycles lowers
+the rate, but nothing hangs.
+
+
+Clocks, resets and modes
+------------------------
+
+========= ======== ========== ========= ==============================================
+clock     port     ``func``   ``shift`` logic
+========= ======== ========== ========= ==============================================
+``clk``   ``clk``  0.943 ns   10 ns     everything but the APB interface
+``pclk``  ``pclk`` 10 ns      10 ns     APB interface, asynchronous to ``clk``
+========= ======== ========== ========= ==============================================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1, clock gates are open through their test enable, and the
+reset synchronizers are bypassed.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+reset synchronizer in their own domain. ASAP7 has no scan flip-flop with an
+asynchronous reset, so every register outside the synchronizers takes a
+synchronous reset or none. The slices take the synchronized fabric reset on
+their ``rst_n`` pin and register it once before use.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Only the APB register block crosses between ``pclk`` and ``clk``. It uses a
+four-phase handshake. The APB side holds the address, data and direction in
+registers, then raises a request. The ``clk`` side synchronizes the request,
+performs the access, captures read data in a register and raises an
+acknowledge. The APB side synchronizes the acknowledge, completes the access,
+and lowers the request, and the ``clk`` side then lowers the acknowledge. The
+held address and data are not reset by ``presetn``, so a write that is crossing
+when ``presetn`` asserts is applied whole or not at all.
+
+The ``clk`` side ignores a request until it has seen the request low once
+since its own reset. A request that was raised before a fabric reset is
+therefore never performed after it. The APB side sees the fabric reset through
+a reset synchronizer of ``rst_n`` in ``pclk``, asserted at once, and completes a
+waiting access with PSLVERR.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Full scan covers every register but the synchronizers' first stages. ``scan_in``
+and ``scan_out`` have one bit per chain. Each slice has four ``clk`` chains. The
+top has four ``clk`` chains of its own and one ``pclk`` chain. ASAP7's scan
+flip-flop has only QN, so chains invert. Chains are stitched by placement, and
+no chain ends on a synchronizer's first stage. Clock gates, synchronizers and
+SRAMs stand behind wrappers (``rtl/lib``).
+
+
+Memories
+--------
+
+=========================== ========== ======= =============================
+macro                       per slice  total   use
+=========================== ========== ======= =============================
+``fakeregfile_128x64`` 1R1W 2          16      burst buffers
+``fakeregfile_32x46`` 1R1W  2          16      OTTs
+=========================== ========== ======= =============================
+
+The kit's simulation models of these macros have the wrong ports, so the
+project writes its own (``rtl/mem``). Reads are synchronous: ``rdata_out``
+follows the rising edge of ``rclk`` at which ``ren_in`` is high, 218 ps later
+in the kit's Liberty. Their Liberty is typical only, so sign-off derates them by
+10%, and figures that rest on them are estimates. The kit's Liberty charges
+about 5.7 mW a macro in clock energy, where the specification assumes 1.5 mW
+and 0.6 mW. The flow therefore writes a run-time view of each without internal
+power, and sign-off adds the assumed figures.
