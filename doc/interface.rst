@@ -120,7 +120,8 @@ offset  name              access side description
                                       ``rst_n`` is asserted and shortly after)
 0x008   ``AHB_UPPER``     RW     clk  bits 7:0 are address bits 39:32 of every AHB
                                       transfer; reset 0
-0x00C   ``URGENT``        RO     clk  reserved, reads 0, writes are ignored
+0x00C   ``URGENT``        RO     clk  reserved, reads 0, writes are ignored (the
+                                      ECO revision's layout is in the plan)
 0x010   ``SCRATCH``       RW     pclk 32 bits, reset 0, kept through ``rst_n``
 0x100   ``REGION_BASE``   RW     clk  region r at 0x100 + 16r: bits 27:0 are
                                       address bits 39:12 of the first 4 KB page
@@ -134,7 +135,8 @@ as 0 and every ``clk``-side register resets to 0 under ``rst_n``.
 
 An access completes with PSLVERR, and changes nothing, in these cases:
 
-* an offset that the table does not list, or a region beyond ``REGIONS``;
+* an offset that the table does not list, or a region numbered ``REGIONS`` or
+  above;
 * a write of ``REGION_CTRL`` whose target field is 8 or more;
 * a write to ``ID`` or ``STATUS``;
 * an access to a ``clk``-side register while the fabric reset is seen (STATUS
@@ -175,12 +177,14 @@ most 16 beats and are never split.
 
 W beats are accepted only for a write whose AW has been accepted. A write is
 issued on ``m_axi`` only once all the W beats of its part have been accepted at
-``s_axi``, and its W beats follow AW on ``m_axi`` with the strobes given.
+``s_axi``. On ``m_axi`` AWVALID rises no later than the first WVALID, and WVALID
+never waits for AWREADY, so a subordinate may wait for either.
 
 Responses
 ~~~~~~~~~
 
-Responses to one ID come back on ``s_axi`` in the order of its requests.
+Responses to one ID come back on ``s_axi`` in the order of its requests, reads
+and writes separately, as AXI4 orders them.
 Responses to different IDs may come back in any order, and read bursts are
 never interleaved with each other on ``s_axi`` R.
 
@@ -229,14 +233,16 @@ AHB transfer and AXI request to one address   the order between them at the targ
 AHB-Lite behaviour
 ------------------
 
-Each NONSEQ or SEQ transfer becomes one fabric request of one beat, with ID 0,
+Each NONSEQ or SEQ transfer of a byte, halfword or word becomes one fabric
+request of one beat, with ID 0,
 the transfer's size, burst INCR and the address ``{AHB_UPPER[7:0],
 ahb_haddr}``. Its data use byte lanes ``ahb_haddr[2:0]`` of the 64-bit bus.
 Cache is ``{2'b00, hprot[3], hprot[2]}`` and protection ``{~hprot[0], 1'b0,
 hprot[1]}``. IDLE and BUSY transfers get a zero-wait OKAY. The bridge has one
 transfer outstanding. It holds HREADYOUT low in the data phase until the fabric
-answers, for a write too. A DECERR or SLVERR answer, or an address that misses
-every region, gets the two-cycle AHB-Lite ERROR response. ``ahb_hresetn``
+answers, for a write too. A DECERR or SLVERR answer, an address that misses
+every region, or a transfer wider than a word gets the two-cycle AHB-Lite ERROR
+response. ``ahb_hresetn``
 follows the synchronized fabric reset, so the cluster is in reset whenever the
 bridge is.
 
@@ -259,10 +265,17 @@ reset alone      effect
                  or not at all.
 ================ ===================================================================
 
-An AXI request whose valid is raised in the first cycle after a reset ends
-waits, with its valid held, until the slice's ready rises, which happens within
-eight cycles. Responses to requests that were outstanding when ``rst_n``
-asserted are lost with the reset.
+Every AXI valid and ready output falls as soon as ``rst_n`` asserts, and
+``ahb_hreadyout`` with them. They stay low until at least the second rising
+edge of ``clk`` after ``rst_n`` rises. An AXI request whose valid is raised in
+the first cycle after a reset ends waits, with its valid held, until the
+slice's ready rises, within eight cycles of ``rst_n`` rising. Responses to
+requests that were outstanding when ``rst_n`` asserted are lost with the reset.
+
+STATUS bit 0 is 1 while ``rst_n`` is low and until the second rising edge of
+``pclk`` after it rises. The APB side is held in reset until the second rising
+edge of ``pclk`` after ``presetn`` rises, and ``apb_pready`` is low until then,
+so an access begun in that window waits.
 
 
 Performance
@@ -282,9 +295,15 @@ read response  10 cycles     12 cycles
 write response 8 cycles      12 cycles
 ============== ============= ==============
 
+These values hold when the request's address phase is restored from the
+previous request of its kind between the same two ports and no other source
+has used the output for that class in between. A first request, or one whose
+address does not follow the previous one, takes one cycle more, and a change of
+source at the output one more again.
+
 Back-to-back sequential 8-beat INCR bursts of 64-bit beats from one source to
 one target, with one ID and equal attributes, take 8 cycles per burst in each
-direction. For reads this holds while the target's first R beat follows its AR
+direction, for reads alone or writes alone. For reads this holds while the target's first R beat follows its AR
 handshake by at most 16 cycles and the beats of a burst come back to back, and
 for writes while its B follows the last W beat by at most 16 cycles.
 
@@ -304,11 +323,11 @@ port              dir   width   description
 ``s_axi_*``       both          AXI4 subordinate, 8-bit IDs
 ``m_axi_*``       both          AXI4 manager, 12-bit IDs
 ``lo_valid``      out   1       link to the crossbar
-``lo_ready``      in    1
+``lo_ready``      in    2       bit 0 request class, bit 1 response class
 ``lo_phase``      out   3
 ``lo_data``       out   64
 ``li_valid``      in    1       link from the crossbar
-``li_ready``      out   1
+``li_ready``      out   2       bit 0 request class, bit 1 response class
 ``li_phase``      in    3
 ``li_data``       in    64
 ``cfg_we``        in    1       configuration write, one cycle
@@ -321,7 +340,5 @@ port              dir   width   description
 ``scan_out``      out   4
 ================= ===== ======= ===================================================
 
-``lo_ready`` is a function of ``lo_phase`` and ``lo_data[63]`` and of registers
-in the top, and ``li_ready`` likewise of ``li_phase`` and ``li_data[63]`` and of
-registers in the slice. Every other output of either level comes from a
-register.
+Every output of either level comes from a register, except that each AXI
+valid and ready output of a slice is gated by its ``rst_n`` pin.

@@ -106,7 +106,10 @@ kind    class     meaning
 ======= ========= ========================================================
 
 SP is never a beat. A WD that is not preceded by a strobe SP has all strobes
-set. The first RD of a read response takes the code of its RP, restored or sent.
+set. The RP of a read response, restored or sent, sets the code of its first
+beat. A response-code SP changes the code for the following beats of the same
+sub-transaction only. The packer sends one before every beat whose code differs
+from the previous beat's.
 
 Restoration
 ~~~~~~~~~~~
@@ -133,6 +136,9 @@ The packer omits:
   response to the same peer.
 
 The CO of a read request and the RP of a write response are never omitted.
+Restoration is tracked per kind, so reads and writes between one pair of ports
+can interleave without losing address restoration, but a read request between
+two writes still makes the second write carry its CO.
 A write request goes with no header at all only when the previous request-class
 sub-transaction on the link was a write to the same peer with the same beat
 count, and a read response only when the previous response-class
@@ -168,13 +174,22 @@ the last beat of the last part.
 Link timing and flow control
 ----------------------------
 
-The sender keeps one register for each class and presents one of them. When
-both hold a phase it alternates between them. In a cycle where the presented
-phase is not accepted, the sender may present the other class next. The
-receiver derives ``ready`` from the class of the phase presented, from state
-held in registers, so that a request refused for want of room never holds up a
-response. This holds in both directions: ``lo_*`` from a slice to the top and
-``li_*`` from the top to a slice.
+The ready signal of a link has one bit per class, ``ready[0]`` for requests and
+``ready[1]`` for responses. Each bit comes straight from a register of the
+receiver and means that the receiver takes one phase of that class in this
+cycle. The sender keeps one register for each class and presents only a class
+whose ready bit is high, so a phase that is presented is always taken and no
+ready signal makes a round trip across the partition boundary. The receiver
+keeps a two-entry queue per class and sets the ready bit for the next cycle when
+that queue will hold at most one phase, so one phase per cycle flows while the
+queue drains as fast as it fills.
+
+When both classes hold a phase and both ready bits are high, the sender presents
+the class it prefers and then prefers the other one. After reset it prefers the
+request class. When only one class can go, it goes and the preference stays. A
+request refused for want of room therefore never holds up a response. This holds
+in both directions: ``lo_*`` from a slice to the top and ``li_*`` from the top to
+a slice.
 
 Every response sinks:
 
@@ -197,8 +212,9 @@ count           reset   deducted at the grant of                    returned at
 =============== ======= =========================================== ==================
 
 A credit returns when the last phase of the destination's response passes
-through the destination's own input port. A slice frees the matching OTT entry
-and buffer space no later than that cycle.
+through the destination's own input port, and a grant can use it from the next
+cycle on. A slice frees the matching OTT entry and buffer space no later than
+the cycle in which that phase is taken.
 
 The allocator's round-robin turn stops at the first input, counted from the
 pointer, that requests the output. If the credits do not cover that request,
@@ -218,7 +234,8 @@ unit                         job
 ============================ ==================================================
 AXI4 subordinate interface   AW, W and AR registers, burst splitting, B and R
                              return in AXI order per ID
-address decoder              ``REGIONS`` regions at 4 KB granularity
+address decoders             ``REGIONS`` regions at 4 KB granularity, one
+                             table and one comparator set each for AW and AR
 manager-side OTT             ``fakeregfile_32x46``: ID, destination, length and
                              return order of each outstanding request
 outbound burst buffer        ``fakeregfile_128x64``: s_axi write data (request
@@ -236,7 +253,19 @@ AXI4 manager interface       AW, W and AR to the outside subordinate, B and R ba
 
 Each buffer has a request region and a response region of 64 entries. The write
 strobes of the request regions are kept in 64x8 register arrays, and the read
-response codes of the inbound response region in a 64x2 register array. The
+response codes of both response regions in 64x2 register arrays. Read data from
+``m_axi`` R is written into slots reserved for its request, found by the oldest
+outstanding read with that RID, because an outside subordinate may interleave
+the beats of different IDs. A read response is sent in the order in which its
+read was issued on ``m_axi``, and it may start before its last beat has arrived.
+Its output then stays locked until the last beat has come. Write responses are
+sent in the order of the writes on ``m_axi``.
+
+The parts of a split read take their reservations one after the other, and no
+later AR takes a reservation before its last part has one. Otherwise reads to a
+slow target could fill the inbound response region while a long read on s_axi R
+waits for room for its next part. On ``m_axi`` WVALID never waits for AWREADY.
+AW is presented no later than the first W beat of its write. The
 outbound buffer's one write port is shared by s_axi W and m_axi R. When both
 have a beat waiting they take turns, so a full-rate read stream can never lock
 out the slice's own write data. The inbound buffer's one read port is shared by
@@ -252,7 +281,8 @@ link input ports     nine, each with a two-entry request queue and a two-entry
                      response queue, and the class, destination, beats and last
                      phase of each head
 allocator            per output and class: round-robin pointer, lock, last
-                     source, source marker; per output: credits
+                     source, source marker; per output: credits; after a grant
+                     the pointer moves to the input after the winner
 crossbar data path   selection per output and class into the output registers
 AHB-Lite bridge      port 8, with its own copy of the region table
 APB register block   APB4 subordinate on ``pclk``, handshake synchronizer
@@ -293,7 +323,10 @@ write response      8        m_axi B register, subordinate-side OTT, packer, inp
                              port, output register, link register, unpacker, s_axi B
 =================== ======== =========================================================
 
-The limit is 12 cycles for every path.
+The values hold for a sub-transaction whose address phase is omitted and whose
+output needs no source marker. A sent WA or RA adds one cycle, because the
+destination issues AW or AR once the CO has arrived, and a source marker adds
+one more. The limit is 12 cycles for every path.
 
 Throughput
 ~~~~~~~~~~
@@ -303,7 +336,10 @@ per burst, one link phase per cycle. Writes go as WD phases alone and reads come
 back as RD phases alone, because restoration removes every header but the CO of
 each read request, which uses the other direction. Without restoration a write
 needs WA, CO and 8 WD, so 10 cycles. At 1.06 GHz and 8 bytes a beat this is
-8.5 GB/s per port and direction.
+8.5 GB/s per port and direction. The figure is for one kind of traffic at a
+time between the pair. When reads and writes between the same pair run at once,
+the read COs and the write RPs share the links with the data and a burst takes
+9 to 10 cycles.
 
 The figure assumes an outside subordinate whose first R beat follows the AR
 handshake by at most 16 cycles, with the beats of a burst back to back. The
@@ -330,7 +366,21 @@ reset synchronizers are bypassed.
 reset synchronizer in their own domain. ASAP7 has no scan flip-flop with an
 asynchronous reset, so every register outside the synchronizers takes a
 synchronous reset or none. The slices take the synchronized fabric reset on
-their ``rst_n`` pin and register it once before use.
+their ``rst_n`` pin and register it once before use. The pin also gates every
+AXI valid and ready output of the slice, so that they fall as soon as ``rst_n``
+asserts. When the reset ends, those outputs come from registers that the
+registered reset still holds at zero for one cycle, so the gate never passes a
+rising edge from the reset pin. The bridge gates ``ahb_hreadyout`` the same
+way.
+
+The registers of the reset synchronizers use flip-flops with an asynchronous
+reset and are left out of the scan chains. In ``shift`` and in any scan test
+``test_mode`` bypasses them.
+
+The APB side is held in reset until the second rising edge of ``pclk`` after
+``presetn`` rises. Until then ``apb_pready`` is low and an access waits. STATUS
+bit 0 is set while ``rst_n`` is low and falls at the second rising edge of
+``pclk`` after ``rst_n`` rises.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -353,7 +403,8 @@ waiting access with PSLVERR.
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Full scan covers every register but the synchronizers' first stages. ``scan_in``
+Full scan covers every register but the synchronizers' first stages and the
+reset synchronizers. ``scan_in``
 and ``scan_out`` have one bit per chain. Each slice has four ``clk`` chains. The
 top has four ``clk`` chains of its own and one ``pclk`` chain. ASAP7's scan
 flip-flop has only QN, so chains invert. Chains are stitched by placement, and
@@ -379,3 +430,50 @@ in the kit's Liberty. Their Liberty is typical only, so sign-off derates them by
 about 5.7 mW a macro in clock energy, where the specification assumes 1.5 mW
 and 0.6 mW. The flow therefore writes a run-time view of each without internal
 power, and sign-off adds the assumed figures.
+
+
+Floorplan
+---------
+
+Each slice is a 2:1 rectangle with its long axis north-south, sized at 56%
+utilization from its first synthesis with the macros counted. The outer short
+edge carries the 644 AXI pins of ``s_axi_*`` and ``m_axi_*`` on M3 and M5. The
+short edge facing the spine carries the 191 pins of ``lo_*``, ``li_*``,
+``cfg_*``, ``port_id``, ``clk``, ``rst_n`` and scan. The burst buffers stand
+upright in the middle band with their pins toward the logic, and the OTTs sit in
+the outer band clear of the AXI pins. The partition routes on M1 to M5 and has
+its supply pins on M5.
+
+The top has two rows of four slices, north and south of an east-west spine. The
+north slices are placed as drawn and the south slices mirrored, so that every
+link edge faces the spine. Plain channels between slices are at most 10 um
+wide. The spine holds the input ports, the allocator and the crossbar at its
+centre, with the bridge and the APB block at its west end where ``ahb_*`` and
+``apb_*`` enter. The top routes signals on M1 to M7 and power on M8 and M9. The
+sizes and budgets are derived in the flow document (``doc/flow.rst``).
+
+The 3% static IR-drop limit is shared between the levels because their drops
+add. The partition keeps 1% from its M5 pins to its cells, and the top keeps 2%
+from the SoC's feed points to the partitions' pins and its own cells. The top's
+analysis charges every slice instance with the power of its own run.
+
+
+ECO revision
+------------
+
+The urgent-port change ships as a second revision on the routed top. The
+``URGENT`` register at 0x00C becomes read-write on the ``clk`` side, with the
+urgent port in bits 3:0 and the enable in bit 4, reset to 0. A write of a port
+above 8 completes with PSLVERR and changes nothing. Each request-class arbiter of
+outputs 0 to 7 gets one history bit.
+
+At a sub-transaction boundary of output ``o`` (its request class not locked),
+when the enable is set, the urgent port ``u`` requests ``o`` and the history bit
+of ``o`` is clear, ``u`` takes the turn in place of the round-robin choice. If
+the credits cover its request it is granted, the history bit is set and the
+pointer stays. If they do not, nothing is granted to ``o`` until they do, as for
+any turn. Any other grant at a boundary of ``o`` clears its history bit. So the
+urgent port never wins two boundaries of one output in a row while another input
+waits. Responses are not affected. This adds 5 register bits and 8 history bits.
+The override adds about two gate levels to each request-class grant, which the
+80 ps reserve on the allocator's endpoints covers.

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+who had only the requirements and the plan. Each row is a fault shown with a
+failing case, the fix now in the specification, and the test or run that covers
+it. Rows R1 to R20 come from the review of the first plan, rows R21 to R26 from a
+second review of the plan, and rows from N1 on from the review of the
+specification after the link and allocator changes of rows R21 to R24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A 40-beat INCR write split 16+16+8 sent its 8-beat part without headers,
+       and the crossbar and the destination restored 16 beats.
+     - serious
+     - The beat count is part of the compared control and response, and a
+       headerless sub-transaction needs the same beat count as the previous one
+       of its class on the link.
+     - bench ``test=errors``; message model
+   * - R2
+     - Two equal sequential reads omitted both RA and CO, so the second read had
+       no phase at all.
+     - serious
+     - The CO of a read request is never omitted (SNP paper, Table 3).
+     - message model; bench ``test=workload``
+   * - R3
+     - A cut-through write locked an output while its manager built the W data
+       from a read queued behind it.
+     - serious
+     - A write part leaves the source only with all its beats in the outbound
+       buffer.
+     - bench ``test=stress``
+   * - R4
+     - With a full-rate read from A, B's own requests never reached the link.
+     - serious
+     - One link register per class, presented alternately.
+     - bench ``test=stress``
+   * - R5
+     - A refused request held the write responses that would have freed its
+       credits.
+     - serious
+     - Per-class queues at the top's input ports and class-based ready.
+     - message model; bench ``test=stress``
+   * - R6
+     - Restoration state changed on a refused offer, so the retry restored an
+       older address.
+     - moderate
+     - State changes only on an accepted phase.
+     - pipeline model
+   * - R7
+     - An RP did not say whether it answered a write or a read.
+     - moderate
+     - RP carries a write flag and the beat count.
+     - message model
+   * - R8
+     - Strobe phases took buffer entries and overflowed a region credited for
+       the beats only.
+     - moderate
+     - 64x8 strobe arrays beside the request regions; SP is never a beat.
+     - bench ``test=random``
+   * - R9
+     - The throughput figure depended on an unstated subordinate latency.
+     - moderate
+     - The specification states 16 cycles, and the workload uses it.
+     - bench ``test=workload``
+   * - R10
+     - A read error on the last beat could not be carried once RP had left.
+     - serious
+     - An SP before an RD carries a changed code; 64x2 code array.
+     - bench ``test=errors``
+   * - R11
+     - Two ports used ID 7 for exclusive sequences and shared one monitor.
+     - serious
+     - m_axi IDs are 12 bits with the source port on top.
+     - bench ``test=ordering``
+   * - R12
+     - The late urgent-port change had no timing reserve in the allocator loop.
+     - serious
+     - 80 ps of setup slack kept at SS on the allocator endpoints; the field
+       sits on the clk side.
+     - own timing check at placement
+   * - R13
+     - The first AHB-Lite transfer after a fabric reset was lost.
+     - moderate
+     - The bridge drives ``ahb_hresetn`` from the synchronized fabric reset.
+     - bench ``test=resets``
+   * - R14
+     - A region with target 9 hung its manager.
+     - moderate
+     - Targets are 0 to 7; other targets are refused with PSLVERR.
+     - bench ``test=ahb_apb``
+   * - R15
+     - Scan ports did not match separate clk and pclk chains.
+     - minor
+     - One scan bit per chain; no chain ends on a synchronizer's first stage.
+     - floorplan and scan check
+   * - R16
+     - The allocator loop ran 120 um out to the slices and back.
+     - serious
+     - Input ports beside the allocator at the spine centre; slices register
+       ``lo_*`` and ``li_*``.
+     - timing at placement
+   * - R17
+     - The burst buffers did not fit an east-west partition.
+     - serious
+     - Slices stand north-south; buffers upright in the middle band.
+     - floorplan and scan check
+   * - R18
+     - Columns of slices put 2,512 AXI pins on one edge.
+     - moderate
+     - An east-west spine with a row of four slices on each side.
+     - top floorplan
+   * - R19
+     - The kit's macro power model was 4 to 10 times the assumed figure.
+     - moderate
+     - Run-time macro views without internal power; sign-off adds 1.5 mW and
+       0.6 mW.
+     - sign-off power
+   * - R20
+     - REGIONS would have been tuned on the synthesized count, not the placed one.
+     - minor
+     - Set from the first synthesis and the growth at the first placement.
+     - ``runs/``
+   * - R21
+     - A and B write to each other until all request credits are used. A fifth
+       write's next phase sits in A's one link register with ready low, and A's
+       write responses cannot leave. B is in the same state, and both hang.
+     - serious
+     - One link register per class in the slice, class-based ready at the top,
+       and the sender may switch class after a refusal. The same holds from the
+       top to the slices.
+     - bench ``test=stress``; message model
+   * - R22
+     - B answers A an 8-beat read, a 4-beat write and an 8-beat read with the
+       same ID. The third RP matched the last read RP and was omitted, and the
+       crossbar counted 4 beats from the write's RP.
+     - serious
+     - A response goes without RP only when the previous response on the link
+       was a read response to the same peer with the same beat count, and a
+       write likewise.
+     - bench ``test=stress``; message model
+   * - R23
+     - Four-beat writes from four ports kept output B's credits below what a
+       16-beat write from A needed, so A was never granted.
+     - serious
+     - The round-robin turn stops at a request that lacks credits until it is
+       granted.
+     - bench ``test=stress``; pipeline model
+   * - R24
+     - Requests granted to slice B waited in its single link register, and the
+       response to B's own outside bridge could not enter behind them.
+     - serious
+     - Per-class output registers at the top and per-class queues in the
+       slice, so a waiting request never holds a response.
+     - bench ``test=stress``
+   * - R25
+     - The top's IR analysis saw the slices as abstracts with no current.
+     - moderate
+     - Sign-off charges each slice instance with its own run's power; the
+       project's IR check fails if a slice draws none.
+     - sign-off ir at the top
+   * - R26
+     - A full-rate read stream through B's outbound buffer took every write
+       slot, and B's own write never entered.
+     - moderate
+     - The shared write port alternates between R and W beats when both wait.
+     - bench ``test=stress``
