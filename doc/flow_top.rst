@@ -1,0 +1,249 @@
+Top-level floorplan and layout flow
+===================================
+
+The top level ``artery_xbar`` holds eight placements of the hard partition
+``port_slice`` in two rows of four, north and south of an east-west spine. The
+spine carries the top's own logic: the nine link input ports, the allocator,
+the crossbar data path and the configuration bus at its centre, and the
+AHB-Lite bridge and the APB register block at its west end. The slices are
+placed from their abstract (LEF, and Liberty per corner) and are never opened
+at the top.
+
+Outline
+-------
+
+Every size of the outline follows from the slice's outline, read from its
+abstract, and five settings of the flow.
+
+=================== ========= ===============================================
+setting             value     use
+=================== ========= ===============================================
+``end_margin``      2.16 um   die edge to the west and east slices
+``channel_width``   4.32 um   plain channel between slices in a row
+``strip_height``    4.32 um   port buffer strip between die edge and slice
+``spine_height``    41.04 um  derived below
+``slice_grid``      0.432 um  grid of slice origins and pin positions
+=================== ========= ===============================================
+
+The die is :math:`2 e + 4 w + 3 c` wide and :math:`2 (s + h) + H` high, with
+the end margin :math:`e`, the channel :math:`c`, the strip :math:`s`, the spine
+height :math:`H` and the slice outline :math:`w \times h`. The core equals the die. With the slice of
+the present netlist (76.896 x 153.9 um) the die is 324.864 x 357.48 um and the
+spine runs from y = 158.22 um to y = 199.26 um.
+
+The grid of 0.432 um is the least common multiple of the site width (0.054 um)
+and the M3 and M5 pitches (0.036 and 0.048 um). A slice whose origin lies on it
+keeps its pins on the top's tracks in both orientations, so a top wire meets
+each pin square. Every step of the outline is a multiple of it, and the flow
+stops if one is not, or if a channel is wider than the specification's 10 um.
+Heights are also whole rows of 0.27 um.
+
+=========== =========== ===================== ======================================
+instance    orientation x (um)                edge on the die edge
+=========== =========== ===================== ======================================
+u_slice0..3 R0          e + k (w + c)         AXI edge north, link edge on the spine
+u_slice4..7 MX          e + (k - 4) (w + c)   AXI edge south, link edge on the spine
+=========== =========== ===================== ======================================
+
+No rows are made in the channels, in the end margins or in the first row
+against a slice edge, whose rails would lie on the slice's own. The channels
+therefore hold no cells.
+
+Spine height
+------------
+
+The spine is sized by the horizontal wiring into its centre. The slices meet
+the spine on their south (north row) or north (south row) edge with 189 pins
+each: ``lo_*`` and ``li_*`` (138), ``cfg_*`` (36), ``port_id`` (3), clock,
+reset, scan enable, test mode and eight scan pins. Sixteen link buses of 67
+bits come from the slices and two from the bridge, and all meet the input
+ports and the crossbar at the centre.
+
+============================================== ===========
+wires crossing a vertical cut of the spine     count
+============================================== ===========
+links of the two outer slices on one side      276
+link of the bridge (west side)                 138
+configuration, APB handshake, slice scan       about 120
+crossbar head words at the centre line         about 600
+============================================== ===========
+
+The cut at the west edge of the centre region carries about 530 wires. At the
+centre line, the head words of the input ports on one side (two classes of 67
+bits for each of four or five ports) reach the outputs on the other, which adds
+about 600 wires to the links still on their way in, so the spine is sized for
+900.
+
+Signals cross the spine on the horizontal layers M4 (pitch 0.048 um, 20.8
+tracks per um) and M6 (pitch 0.064 um, 15.6 tracks per um). M2 is left to the
+cells' own wiring. Because local nets, detours and the rail stacks of the grid
+take their share, 60% of these tracks are counted for crossing wires, which
+gives 21.9 wires per um of height. 900 wires then need 41 um, rounded to 152
+rows (41.04 um).
+
+The cell area agrees with this height. Synthesis gives about 4,400 um2 of cells
+with the slices as black boxes, and scan flops and repair buffers bring the
+placed area to about 5,800 um2. The spine is 13,332 um2, so the spine is about
+45% full and the centre region, which holds most of the logic, is sized
+separately (below).
+
+Regions
+-------
+
+Two exclusive regions hold the logic that the floorplan places. Registers and
+clock gates join them by name, and the unnamed logic joins the region of the
+cells that it drives, or of the cells that drive it where it drives only slice
+and port pins. Cells added later by repair join the same way before every
+legalization.
+
+======== ============================================= ========= ==============
+region   instances by name                             density   position
+======== ============================================= ========= ==============
+centre   ``g_input*``, ``g_output*``, ``u_config``,    0.55      centred on the
+         fabric reset synchronizer, ``core_reset_n``             die
+west     ``u_bridge``, ``u_apb``, APB reset            0.45      west end of
+         synchronizers                                           the spine
+======== ============================================= ========= ==============
+
+Each region spans the spine's height and is as wide as its cells' area at its
+density, rounded to the slice grid. With the present netlist the centre region
+is about 171 um wide and the west region about 30 um. The configuration bus
+and the fabric reset synchronizer sit at the centre as well, so that their
+broadcasts reach every slice's ``cfg_*`` and ``rst_n`` pins within half the
+die.
+
+Pins
+----
+
+Each top port of an AXI bus (``pK_s_axi_*`` and ``pK_m_axi_*``) lies on the die
+edge straight in line with the slice pin that it meets, on the same layer (M3 or
+M5). The flow finds the slice pin through the port's net, so a slice whose pin
+order changes moves the top ports with it. The strip between the pin and the
+slice holds the port's buffer.
+
+The scan ports of the four eastern slices (``scan_in`` and ``scan_out`` bits
+8 to 15 and 24 to 31) enter on the east edge within the spine. All other ports
+enter on the west edge within the spine: ``ahb_*``, ``apb_*``, ``pclk``,
+``presetn``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, the scan ports of
+the western slices and those of the top's own chains. Both ends use M4 and M6.
+The flow finds the slice behind each scan port through its net. Keeping these
+ports on the ends of the spine leaves the north and south edges to the AXI
+buses, and splitting the scan ports keeps every scan wire within about half
+the die, because the functional mode times them against the AXI budget.
+
+Power grid
+----------
+
+The top carries its supply on M8 and M9 and routes signals on M1 to M7.
+
+========== ============================ ========== ======== ============
+layer      shape                        width      pitch    where
+========== ============================ ========== ======== ============
+M1, M2     rails along the rows         0.018 um   0.27 um  spine, strips
+M9         vertical straps, VDD and VSS 1.6 um     10.8 um  whole die
+M8         horizontal straps            1.6 um     10.8 um  over slices
+========== ============================ ========== ======== ============
+
+The rails reach M9 through stacked vias at most two cuts wide, so that the
+signal layers between them stay nearly free. Over each slice, M8 straps cross
+the slice's M5 supply pins and the M9 straps, and stacks join them. Every stack
+uses a cut pitch of 0.114 um, because the default arrays break the V6 and V8
+spacing rules of the kit. The M9 straps are the top's supply pins. The static
+drop at the top is limited to 2% (the partition keeps 1% of the 3% limit). It
+has not been analysed yet.
+
+Scan
+----
+
+The top's own flops form four ``clk`` chains (``scan_in[35:32]`` to
+``scan_out[35:32]``) and one ``pclk`` chain (``scan_in[36]`` to
+``scan_out[36]``). Every plain flop is swapped for its scan twin after the
+power grid, except the first stages of the two handshake synchronizers. The
+reset synchronizers use flops with an asynchronous reset, which have no scan
+twin and stay out of the chains. After a first placement the ``clk`` flops are
+sorted west to east and cut into four equal runs, and each run is stitched
+up and down columns of 5.4 um. The slices' chains (``scan_in[31:0]``) pass
+through the top unchanged.
+
+Budgets at the slice boundary
+-----------------------------
+
+The port delays of both levels are given in the layout flow document
+(``doc/flow.rst``, section Budgets). At each slice pin the top's part of the
+path is what the slice's delay leaves of the 943 ps period after the setup
+uncertainty. Where the slice is given 450 ps on the AXI pins and the top 425 ps,
+the top keeps 25 ps for the port buffer and the wire across the strip, which is
+why the strip is narrow and the port sits in line with its pin. A ``lo_*`` bit
+leaves the slice about 170 ps after the clock and may take the rest of the
+period to reach its input port at the centre. The ``li_*``, ``cfg_*`` and
+``rst_n`` pins must be reached within the slice's input delay, which limits how
+far the output registers, the configuration registers and the fabric reset
+synchronizer may stand from the farthest slice.
+
+The allocator's endpoints keep at least 80 ps of setup slack at the slow corner
+as the reserve for the urgent-port change. The placement stage repairs setup
+to that margin on every endpoint, and reports the worst slack and the count
+under 80 ps for the allocator, the crossbar outputs, the input ports and the
+bridge. Slack at the top rests on the slice's abstract and on estimated wires,
+so it is an estimate until the routed slices' views and extracted parasitics
+are used.
+
+Flow
+----
+
+The flow is one script a stage, each reading the checkpoint of the stage before
+and writing its own. The top's synthesis keeps ``port_slice`` as a black box.
+
+=================== ===================== ===============================================
+checkpoint          script                content
+=================== ===================== ===============================================
+1_floorplan.odb     ``floorplan.tcl``     outline, slices, rows and taps, regions, pins
+2_pdn.odb           ``pdn.tcl``           power grid, supply check
+3_scan.odb          ``scan_swap.tcl``     scan flops
+4_place_initial.odb ``place_initial.tcl`` tie cells, first placement
+5_stitch.odb        ``stitch.tcl``        scan chains by location
+6_place.odb         ``place.tcl``         timing-driven placement, port buffers, repair,
+                                          legal placement, reports
+=================== ===================== ===============================================
+
+The make targets are ``abstract`` (the slice's LEF and its Liberty at SS, TT and
+FF), ``top-floorplan``, ``top-place`` and ``top-picture``. A stage runs again
+only when the content of its inputs changes.
+
+The slice abstract is written from the partition's database (placed now, routed
+later). The LEF blocks M1 to M5 over the whole slice and keeps the pins on their
+layers. Each timing view is written in a session of its own with one corner's
+libraries, from the partition's constraints without their ``set_driving_cell``
+lines. With several corners loaded every view takes the slow clock-to-output,
+and a driving cell on the clock port is counted into every arc of the model.
+
+Results at placement
+~~~~~~~~~~~~~~~~~~~~
+
+Slow corner, ideal clocks, placement parasitics, slices by their SS view
+written from the placed partition. All figures are estimates for that reason.
+
+==================================== ============================
+figure                               value
+==================================== ============================
+die                                  324.864 x 357.48 um
+spine                                324.864 x 41.04 um
+cells (taps excluded)                36,316
+synthesized cells                    26,541
+row utilization (spine and strips)   about 37 %
+WNS / TNS                            +96.3 ps / 0 ps
+worst hold (ideal clocks)            +15.5 ps
+allocator endpoints, worst slack     +126.4 ps
+crossbar outputs, worst slack        +109.6 ps
+input ports, worst slack             +96.3 ps
+bridge, worst slack                  +110.3 ps
+slew, capacitance, fanout misses     0
+routing estimate                     2 % of the die over 100 %,
+                                     tightest gcell 120 %
+==================================== ============================
+
+The worst path is the allocator loop from an output's credit state to an input
+port's request queue (+96.3 ps, 19 cells deep with wire delays of 2 ps at most).
+The link ready round trip of the outer slices and the AXI outputs follow at
+about +104 ps. No routing, clock tree or power analysis has been run at
+this level yet.

@@ -1,0 +1,91 @@
+ABSTRACT := $(SLICE)/abstract
+ABSTRACT_SOURCE ?= $(SLICE)/6_place.odb
+ABSTRACT_CORNERS := ss tt ff
+ABSTRACT_LEF := $(ABSTRACT)/port_slice.lef
+ABSTRACT_LIBS := $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/port_slice_$(corner).lib)
+
+TOP := $(BUILD)/artery_xbar
+TOP_NETLIST := $(TOP_SYNTH)/artery_xbar.v
+TOP_DEF := $(TOP)/artery_xbar.placed.def
+TOP_PLACED := $(TOP)/artery_xbar.placed.v
+TOP_SCRIPTS := flow/artery_xbar/load.tcl flow/artery_xbar/settings.tcl flow/artery_xbar/procs.tcl flow/common/procs.tcl
+
+.PHONY: abstract top-floorplan top-place top-picture
+
+abstract: $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
+top-floorplan: $(TOP)/1_floorplan.odb
+top-place: $(TOP)/6_place.odb
+top-picture: $(TOP)/artery_xbar.placed.png
+
+# slice abstracts, one timing view per corner and session
+ABSTRACT_ENV = FLOW_ROOT=$(ROOT) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_DESIGN=port_slice FLOW_THREADS=$(TOOL_THREADS) \
+	FLOW_VTS="$(PNR_VTS)" FLOW_SDC=$(ROOT)/$(SLICE_SDC) FLOW_IN=$(ABSTRACT_SOURCE) FLOW_REPORTS=$(ABSTRACT)
+
+$(ABSTRACT)/keys/source: FORCE $(ABSTRACT_SOURCE) $(SLICE_SDC) $(MACRO_VIEWS)
+	$(update_key)
+
+$(ABSTRACT)/keys/lef: FORCE $(ABSTRACT)/keys/source flow/abstract/lef.tcl $(FLOW_COMMON)
+	$(update_key)
+$(ABSTRACT_LEF): $(ABSTRACT)/keys/lef
+	@mkdir -p $(ABSTRACT)/logs
+	@echo "abstract: port_slice LEF"
+	@$(ABSTRACT_ENV) FLOW_OUT=$@ $(call pnr_stage,flow/abstract/lef.tcl,$(ABSTRACT)/logs/lef.log)
+
+$(ABSTRACT)/keys/liberty: FORCE $(ABSTRACT)/keys/source flow/abstract/liberty.tcl
+	$(update_key)
+$(ABSTRACT)/port_slice_%.lib: $(ABSTRACT)/keys/liberty
+	@mkdir -p $(ABSTRACT)/logs
+	@echo "abstract: port_slice timing view at $*"
+	@$(ABSTRACT_ENV) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_OUT=$@ \
+		$(call pnr_stage,flow/abstract/liberty.tcl,$(ABSTRACT)/logs/liberty_$*.log)
+
+# top stages, each from the database of the one before
+TOP_ENV = FLOW_ROOT=$(ROOT) FLOW_DESIGN=artery_xbar FLOW_THREADS=$(TOOL_THREADS) FLOW_VTS="$(PNR_VTS)" \
+	FLOW_SDC=$(ROOT)/$(TOP_SDC) FLOW_BLOCK_LEF=$(ABSTRACT_LEF) FLOW_BLOCK_LIB=$(ABSTRACT)/port_slice_ss.lib \
+	FLOW_REPORTS=$(TOP)/reports FLOW_DEF=$(TOP_DEF) FLOW_NETLIST=$(TOP_PLACED) FLOW_HOOK=$(FLOW_HOOK)
+
+define top_stage
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	@echo "layout: artery_xbar $(1)"
+	@$(TOP_ENV) FLOW_IN=$(2) FLOW_OUT=$@ $(call pnr_stage,flow/artery_xbar/$(1).tcl,$(TOP)/logs/$(1).log)
+endef
+
+$(TOP)/keys/floorplan: FORCE $(BUILD)/flow/artery_xbar/keys/synth $(TOP_NETLIST) $(ABSTRACT)/keys/lef $(ABSTRACT)/keys/liberty \
+		$(ABSTRACT_LEF) $(ABSTRACT)/port_slice_ss.lib flow/artery_xbar/floorplan.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(update_key)
+$(TOP)/1_floorplan.odb: $(TOP)/keys/floorplan
+	$(call top_stage,floorplan,$(TOP_NETLIST))
+
+$(TOP)/keys/pdn: FORCE $(TOP)/keys/floorplan flow/artery_xbar/pdn.tcl $(TOP_SCRIPTS)
+	$(update_key)
+$(TOP)/2_pdn.odb: $(TOP)/keys/pdn | $(TOP)/1_floorplan.odb
+	$(call top_stage,pdn,$(TOP)/1_floorplan.odb)
+
+$(TOP)/keys/scan: FORCE $(TOP)/keys/pdn flow/artery_xbar/scan_swap.tcl $(TOP_SCRIPTS)
+	$(update_key)
+$(TOP)/3_scan.odb: $(TOP)/keys/scan | $(TOP)/2_pdn.odb
+	$(call top_stage,scan_swap,$(TOP)/2_pdn.odb)
+
+$(TOP)/keys/place_initial: FORCE $(TOP)/keys/scan flow/artery_xbar/place_initial.tcl $(TOP_SCRIPTS)
+	$(update_key)
+$(TOP)/4_place_initial.odb: $(TOP)/keys/place_initial | $(TOP)/3_scan.odb
+	$(call top_stage,place_initial,$(TOP)/3_scan.odb)
+
+$(TOP)/keys/stitch: FORCE $(TOP)/keys/place_initial flow/artery_xbar/stitch.tcl $(TOP_SCRIPTS)
+	$(update_key)
+$(TOP)/5_stitch.odb: $(TOP)/keys/stitch | $(TOP)/4_place_initial.odb
+	$(call top_stage,stitch,$(TOP)/4_place_initial.odb)
+
+$(TOP)/keys/place: FORCE $(TOP)/keys/stitch flow/artery_xbar/place.tcl $(TOP_SCRIPTS)
+	$(update_key)
+$(TOP)/6_place.odb: $(TOP)/keys/place | $(TOP)/5_stitch.odb
+	$(call top_stage,place,$(TOP)/5_stitch.odb)
+	@cat $(TOP)/reports/place.summary
+
+$(TOP_DEF) $(TOP_PLACED): $(TOP)/6_place.odb
+
+# picture from the DEF
+$(TOP)/artery_xbar.placed.png: $(TOP_DEF) flow/artery_xbar/picture.tcl
+	cd $(TOP) && QT_QPA_PLATFORM=offscreen FLOW_VTS="$(PNR_VTS)" FLOW_BLOCK_LEF=$(ABSTRACT_LEF) FLOW_DEF=$(TOP_DEF) \
+		FLOW_IMAGE=$@ openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) $(ROOT)/flow/artery_xbar/picture.tcl \
+		> $(TOP)/logs/picture.log 2>&1
