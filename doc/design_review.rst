@@ -173,3 +173,85 @@ specification after the link and allocator changes of rows R21 to R24.
      - moderate
      - The shared write port alternates between R and W beats when both wait.
      - bench ``test=stress``
+   * - N1
+     - The class-based ready went from the top's output register to the far
+       slice and back into the grant enable within one cycle, with no budget
+       for the 80 to 150 ps of wire.
+     - serious
+     - The top keeps a two-entry output queue per class with a registered room
+       flag, so ``li_ready`` is out of the grant loop. The remaining round trip
+       is budgeted at both levels (165 ps through the slice for ``li_ready``,
+       ``lo_ready`` at 450 ps) and placed beside the slices' link pins. Two
+       registered ready bits per class were specified as the fallback and not
+       needed: at placement the round trip has +104 ps at the top and
+       ``li_phase`` to ``li_ready`` +47 ps in the slice.
+     - timing at placement of both levels; bench ``test=workload``
+   * - N2
+     - A slice held WVALID until AWREADY, and a subordinate that waits for
+       WVALID before AWREADY hung output D's write credits.
+     - serious
+     - WVALID never waits for AWREADY; AWVALID rises no later than WVALID.
+     - bench subordinate that waits for WVALID
+   * - N3
+     - A 256-beat read followed by four 16-beat reads to a slow target filled
+       the inbound response region between the long read's parts.
+     - moderate
+     - The parts of a split read take their reservations one after the other.
+     - bench ``test=stress``
+   * - N4
+     - Reads and writes at once between one pair take 10 cycles per burst.
+     - moderate
+     - None in the design. The figure is stated for one kind of traffic at a
+       time, which is how the requirement's burst test reads.
+     - bench ``test=workload``
+   * - N5
+     - A response-code SP stayed in force into the next read response.
+     - moderate
+     - The SP's code lasts to the end of its sub-transaction only.
+     - bench ``test=errors``
+   * - N6
+     - A mid-burst error code was lost when the outbound response waited.
+     - moderate
+     - A 64x2 code array beside the outbound response region too.
+     - bench ``test=errors``
+   * - N7
+     - Interleaved R beats of two IDs were sent to the wrong source.
+     - moderate
+     - Slots reserved per request, found by the oldest read with that RID;
+       responses sent in AR issue order.
+     - bench ``test=random``
+   * - N8
+     - The latency table did not hold with RA sent or a source marker.
+     - moderate
+     - The table states its conditions and the extra cycle of each.
+     - bench ``test=workload``
+   * - N9
+     - AXI valid and ready stayed high for two edges after ``rst_n`` asserted.
+     - moderate
+     - Each is gated by the slice's ``rst_n`` pin.
+     - bench ``test=resets``
+   * - N10
+     - An APB access in the first cycles after ``presetn`` had no defined
+       outcome.
+     - moderate
+     - ``apb_pready`` is low until the second ``pclk`` edge after the reset;
+       the STATUS window is stated.
+     - bench ``test=resets``
+   * - N11
+     - The plan had no floorplan, pin plan or IR split; the two levels could
+       add to 4.8% drop.
+     - moderate
+     - Floorplan section and derivation; 1% in the slice and 2% at the top.
+     - floorplan check; sign-off ir
+   * - N12
+     - The ECO's class, history and pointer rules were open.
+     - moderate
+     - Specified in the plan: request class, eight history bits, the pointer
+       stays on an urgent win.
+     - ECO revision
+   * - N13
+     - The reset synchronizer needs an asynchronous clear, which no scan cell
+       has.
+     - minor
+     - Reset synchronizers are left out of scan and bypassed by ``test_mode``.
+     - scan shift simulation

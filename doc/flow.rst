@@ -27,7 +27,7 @@ placement           ``flow/port_slice/place.tcl``         ``6_place.odb``, ``por
                                                           ``port_slice.placed.v``, ``reports/place.*``
 shift mode          ``flow/port_slice/shift_timing.tcl``  ``reports/shift.*``, ``reports/check_setup_shift.rpt``
 picture             ``flow/common/picture.tcl``           ``port_slice.placed.png``
-equivalence         ``tools/hooks/equivalence.sh``        ``eqcheck/``
+equivalence         ``tools/hooks/equivalence.sh``        ``equiv/``
 =================== ===================================== ===============================================
 
 Each stage key in ``build/port_slice/keys`` is a sum over the stage's scripts,
@@ -45,12 +45,12 @@ make target               runs
 ``place``                 the partition through placement
 ``shift-timing``          the placed partition under the shift-mode
                           constraints
-``eqcheck``               the placed netlist against the RTL
+``equiv``               the placed netlist against the RTL
 ``check-floorplan``       ``scripts/check_floorplan`` on the placed DEF
 ``check-floorplan-case``  the same check on ``tests/cases/check_floorplan``,
                           which it must reject
 ``picture``               PNG of the placed partition
-``flow-ci``               ``place``, ``shift-timing``, ``eqcheck`` and both
+``flow-ci``               ``place``, ``shift-timing``, ``equiv`` and both
                           floorplan checks
 ========================= ====================================================
 

@@ -323,11 +323,11 @@ port              dir   width   description
 ``s_axi_*``       both          AXI4 subordinate, 8-bit IDs
 ``m_axi_*``       both          AXI4 manager, 12-bit IDs
 ``lo_valid``      out   1       link to the crossbar
-``lo_ready``      in    2       bit 0 request class, bit 1 response class
+``lo_ready``      in    1
 ``lo_phase``      out   3
 ``lo_data``       out   64
 ``li_valid``      in    1       link from the crossbar
-``li_ready``      out   2       bit 0 request class, bit 1 response class
+``li_ready``      out   1
 ``li_phase``      in    3
 ``li_data``       in    64
 ``cfg_we``        in    1       configuration write, one cycle
@@ -340,5 +340,8 @@ port              dir   width   description
 ``scan_out``      out   4
 ================= ===== ======= ===================================================
 
-Every output of either level comes from a register, except that each AXI
-valid and ready output of a slice is gated by its ``rst_n`` pin.
+``lo_ready`` is a function of ``lo_phase`` and ``lo_data[63]`` and of registers
+in the top, and ``li_ready`` likewise of ``li_phase`` and ``li_data[63]`` and of
+registers in the slice. Every other output of either level comes from a
+register, except that each AXI valid and ready output of a slice is gated by its
+``rst_n`` pin.

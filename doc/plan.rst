@@ -174,22 +174,21 @@ the last beat of the last part.
 Link timing and flow control
 ----------------------------
 
-The ready signal of a link has one bit per class, ``ready[0]`` for requests and
-``ready[1]`` for responses. Each bit comes straight from a register of the
-receiver and means that the receiver takes one phase of that class in this
-cycle. The sender keeps one register for each class and presents only a class
-whose ready bit is high, so a phase that is presented is always taken and no
-ready signal makes a round trip across the partition boundary. The receiver
-keeps a two-entry queue per class and sets the ready bit for the next cycle when
-that queue will hold at most one phase, so one phase per cycle flows while the
-queue drains as fast as it fills.
+The sender keeps one register for each class and presents one of them. When
+both hold a phase it presents them in turn. The receiver derives ``ready`` from
+the class of the phase presented (the phase code, and ``data[63]`` for an SP)
+and from a registered room flag per class, so a request refused for want of room
+never holds up a response. When the presented phase is refused, the sender may
+present the other class in the next cycle. This holds in both directions:
+``lo_*`` from a slice to the top and ``li_*`` from the top to a slice.
 
-When both classes hold a phase and both ready bits are high, the sender presents
-the class it prefers and then prefers the other one. After reset it prefers the
-request class. When only one class can go, it goes and the preference stays. A
-request refused for want of room therefore never holds up a response. This holds
-in both directions: ``lo_*`` from a slice to the top and ``li_*`` from the top to
-a slice.
+Because ``ready`` depends on the phase presented, it makes a round trip across
+the partition boundary within one cycle. The round trip is budgeted in the flow
+documents: ``li_ready`` leaves a slice within 165 ps of ``li_phase`` arriving,
+and ``lo_ready`` reaches a slice 450 ps after the clock edge. Neither is inside
+the allocator loop. The top keeps a two-entry output queue per class with a
+registered room flag, so the allocator never waits for ``li_ready``, and
+``lo_ready`` only decides which class register of the slice is refilled.
 
 Every response sinks:
 
@@ -211,9 +210,11 @@ count           reset   deducted at the grant of                    returned at
 ``rsp_beats``   64      a read, its beats                           its read response
 =============== ======= =========================================== ==================
 
-A credit returns when the last phase of the destination's response passes
-through the destination's own input port, and a grant can use it from the next
-cycle on. A slice frees the matching OTT entry and buffer space no later than
+A credit returns when the last phase of the destination's response is taken
+into the destination's own input port. The return is registered, so a grant can
+use it from the second cycle after that phase was taken. A grant deducts its
+credits in the cycle after it, from registered counts, and the allocator never
+sees a count that the grant of the cycle before has not yet reduced. A slice frees the matching OTT entry and buffer space no later than
 the cycle in which that phase is taken.
 
 The allocator's round-robin turn stops at the first input, counted from the
@@ -283,10 +284,15 @@ link input ports     nine, each with a two-entry request queue and a two-entry
 allocator            per output and class: round-robin pointer, lock, last
                      source, source marker; per output: credits; after a grant
                      the pointer moves to the input after the winner
-crossbar data path   selection per output and class into the output registers
+crossbar data path   selection per output and class into a two-entry output
+                     queue per class, whose registered room flag the
+                     allocator reads, so that the slice's ready bits stay out
+                     of the grant loop
 AHB-Lite bridge      port 8, with its own copy of the region table
 APB register block   APB4 subordinate on ``pclk``, handshake synchronizer
-configuration bus    clk-domain broadcast of region writes to the eight slices
+configuration bus    clk-domain broadcast of region writes to the eight slices;
+                     a slice applies a write within two cycles of ``cfg_we``,
+                     and the APB side is acknowledged three cycles after it
 reset synchronizers  ``rst_n`` in ``clk``, ``presetn`` in ``pclk``
 ==================== ===========================================================
 

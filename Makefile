@@ -1,0 +1,37 @@
+# Artery-XBAR build
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+include tb/tb.mk
+-include model/model.mk
+
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: help ci early-slice early-top
+
+help:
+	@echo "ci            the checks that run on every landing (README)"
+	@echo "bench         all testbench runs in Verilator; bench-sim in the four-state simulator"
+	@echo "xcheck        four-state run: no control output unknown after reset"
+	@echo "model         protocol model checks (needs rumur)"
+	@echo "synth         synthesis of both levels"
+	@echo "place         port_slice through placement; top-place for artery_xbar"
+	@echo "equiv         placed port_slice against its RTL"
+	@echo "check-floorplan  floorplan and scan targets of the placed partition"
+	@echo "early-slice, early-top  sign-off's early checks of each level's constraints"
+
+ci:
+	scripts/ci_steps.sh
+
+early-slice: $(SLICE_DEF)
+	signoff run signoff/port_slice.toml --early $(SLICE_DEF) --out $(SIGNOFF_OUT)/port_slice.early \
+	  | tee $(BUILD)/early-slice.out; tail -1 $(BUILD)/early-slice.out | grep -q 'SIGNOFF PARTIAL'
+
+early-top: $(TOP_SYNTH)/artery_xbar.v $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
+	signoff run signoff/artery_xbar.toml --early $(TOP_SYNTH)/artery_xbar.v --out $(SIGNOFF_OUT)/artery_xbar.early \
+	  | tee $(BUILD)/early-top.out; tail -1 $(BUILD)/early-top.out | grep -q 'SIGNOFF PARTIAL'

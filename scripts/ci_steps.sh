@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# runs each CI step, keeps going after a failure, and prints one summary line
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" >"$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ok   $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 30 "$out/$name.log"
+  fi
+}
+
+signoff_verdict() {
+  local log=$1
+  shift
+  signoff run "$@" | tee "$log.out"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] || return "$status"
+  tail -n 1 "$log.out" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+for step_name in ${CI_STEPS:-function_top function_slice place_slice equiv_slice early_slice early_top floorplan}; do
+  case $step_name in
+    function_top)
+      step "$step_name" signoff_verdict "$out/$step_name" signoff/artery_xbar.toml \
+        --only lock,design,bench,mutants --out "$out/signoff_function_top" ;;
+    function_slice)
+      step "$step_name" signoff_verdict "$out/$step_name" signoff/port_slice.toml \
+        --only lock,design --out "$out/signoff_function_slice" ;;
+    place_slice)
+      step "$step_name" make place-slice-checked ;;
+    equiv_slice)
+      step "$step_name" make equiv-slice ;;
+    early_slice)
+      step "$step_name" make early-slice ;;
+    early_top)
+      step "$step_name" make early-top ;;
+    floorplan)
+      step "$step_name" make check-floorplan ;;
+    *)
+      echo "unknown step $step_name"
+      failed=$((failed + 1)) ;;
+  esac
+done
+
+[ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
