@@ -52,9 +52,11 @@ set_output_delay {*}$register_bus -max 5000 $apb_out
 set_output_delay {*}$register_bus -min 0 $apb_out
 
 # scan data
-set_input_delay {*}$fabric -max 425 [get_ports scan_in*]
+# The scan ports carry data only in shift, but their paths stay timed here. The tester's pins
+# sit beside the die, so they get 200 ps and leave the rest to the wire into the slices.
+set_input_delay {*}$fabric -max 200 [get_ports scan_in*]
 set_input_delay {*}$fabric -min 0 [get_ports scan_in*]
-set_output_delay {*}$fabric -max 425 [get_ports scan_out*]
+set_output_delay {*}$fabric -max 200 [get_ports scan_out*]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out*]
 
 # resets, timed only as far as the exceptions below let them

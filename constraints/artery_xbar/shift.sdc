@@ -63,13 +63,12 @@ set_input_delay {*}$fabric -min 0 [get_ports rst_n]
 set_input_delay {*}$register_bus -max 3000 [get_ports presetn]
 set_input_delay {*}$register_bus -min 0 [get_ports presetn]
 
-# The apb handshake holds address, data and request steady until the acknowledge has come back
-# through a synchronizer, so a crossing path only has to arrive within one fabric period.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# In shift both clocks come from the tester at 10 ns and the reset synchronizers are bypassed,
+# so a path from one clock's registers or reset to the other's has one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # crossing into clk: hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# The acknowledge and the captured read data are held until the request falls, so the way back
-# is bounded the same way.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# the way back has one shift period as well
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # crossing into pclk: hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
