@@ -98,3 +98,8 @@ modes = ["shift"]
 output_ns = [0.0, 3.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
