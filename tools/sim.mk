@@ -1,5 +1,3 @@
-# simulators for the testbench: Verilator for the two-state runs, poppy for four-state
-
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 VERILATOR_RUN_FLAGS := +verilator+quiet
