@@ -290,16 +290,16 @@ first RVALID or BVALID at the source.
 path           uncontended   limit
 ============== ============= ==============
 read request   8 cycles      12 cycles
-write request  9 cycles      12 cycles
+write request  8 cycles      12 cycles
 read response  10 cycles     12 cycles
 write response 8 cycles      12 cycles
 ============== ============= ==============
 
-These values hold when the request's address phase is restored from the
-previous request of its kind between the same two ports and no other source
-has used the output for that class in between. A first request, or one whose
-address does not follow the previous one, takes one cycle more, and a change of
-source at the output one more again.
+These values hold for a request whose address phase is sent, as for the first
+request between two ports, when no other source has used the output for that
+class in between. A request whose address is restored from the previous one of
+its kind between the same ports takes one cycle less, and a change of source at
+the output adds one cycle.
 
 Back-to-back sequential 8-beat INCR bursts of 64-bit beats from one source to
 one target, with one ID and equal attributes, take 8 cycles per burst in each

@@ -317,11 +317,11 @@ reference model and the RTL keeps to them exactly.
 =================== ======== =========================================================
 path                cycles   stages
 =================== ======== =========================================================
-read request        8        s_axi register, decode, packer and link register, input
-                             port, output register, destination link register,
-                             unpacker, m_axi register
-write request       9        as a read, with one more cycle to write the last beat
-                             into the outbound buffer
+read request        8        s_axi register, decode, packer and link register (RA),
+                             link register (CO), input port, output register,
+                             destination link register, unpacker, m_axi register
+write request       8        the last beat enters the outbound buffer while the
+                             write's headers are packed, then as a read
 read response       10       m_axi R register, outbound buffer write and read,
                              packer, input port, output register, link register,
                              inbound buffer write and read, s_axi R register
@@ -329,10 +329,9 @@ write response      8        m_axi B register, subordinate-side OTT, packer, inp
                              port, output register, link register, unpacker, s_axi B
 =================== ======== =========================================================
 
-The values hold for a sub-transaction whose address phase is omitted and whose
-output needs no source marker. A sent WA or RA adds one cycle, because the
-destination issues AW or AR once the CO has arrived, and a source marker adds
-one more. The limit is 12 cycles for every path.
+The values hold for a request whose address phase is sent. One whose address is
+restored takes one cycle less, because the CO is then the first phase, and a
+source marker at the output adds one cycle. The limit is 12 cycles for every path.
 
 Throughput
 ~~~~~~~~~~
