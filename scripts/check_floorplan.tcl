@@ -224,7 +224,7 @@ proc loads_through_buffers {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend nets [$out getNet]
