@@ -34,11 +34,20 @@ signoff_verdict() {
   tail -n 1 "$log.out" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-for step_name in ${CI_STEPS:-function_top function_slice place_slice equiv_slice early_slice early_top floorplan}; do
+# the function checks need no layout, so they run beside the flow
+steps=${CI_STEPS:-function_top function_slice place_slice equiv_slice early_slice early_top floorplan}
+background=""
+if [[ " $steps " == *" function_top "* ]]; then
+  steps=${steps//function_top/}
+  echo "=== function_top (in the background)"
+  background_start=$SECONDS
+  signoff_verdict "$out/function_top" signoff/artery_xbar.toml \
+    --only lock,design,bench,mutants --out "$out/signoff_function_top" -j 4 >"$out/function_top.log" 2>&1 &
+  background=$!
+fi
+
+for step_name in $steps; do
   case $step_name in
-    function_top)
-      step "$step_name" signoff_verdict "$out/$step_name" signoff/artery_xbar.toml \
-        --only lock,design,bench,mutants --out "$out/signoff_function_top" ;;
     function_slice)
       step "$step_name" signoff_verdict "$out/$step_name" signoff/port_slice.toml \
         --only lock,design --out "$out/signoff_function_slice" ;;
@@ -57,6 +66,18 @@ for step_name in ${CI_STEPS:-function_top function_slice place_slice equiv_slice
       failed=$((failed + 1)) ;;
   esac
 done
+
+if [ -n "$background" ]; then
+  if wait "$background"; then
+    passed=$((passed + 1))
+    echo "ok   function_top ($((SECONDS - background_start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=(function_top)
+    echo "FAIL function_top ($((SECONDS - background_start)) s)"
+    tail -n 30 "$out/function_top.log"
+  fi
+fi
 
 [ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"
