@@ -106,13 +106,42 @@ module port_slice (
     reset_n_q <= rst_n;
   end
 
+  // reset gating of the AXI valid and ready outputs
+  // Each falls with the rst_n pin. The registers behind them are held low by
+  // the registered reset for a cycle after the pin rises, so the gate never
+  // passes the pin's rising edge.
+  wire s_axi_awready_q;
+  wire s_axi_wready_q;
+  wire s_axi_bvalid_q;
+  wire s_axi_arready_q;
+  wire s_axi_rvalid_q;
+  wire m_axi_awvalid_q;
+  wire m_axi_wvalid_q;
+  wire m_axi_bready_q;
+  wire m_axi_arvalid_q;
+  wire m_axi_rready_q;
+
+  assign s_axi_awready = s_axi_awready_q & rst_n;
+  assign s_axi_wready = s_axi_wready_q & rst_n;
+  assign s_axi_bvalid = s_axi_bvalid_q & rst_n;
+  assign s_axi_arready = s_axi_arready_q & rst_n;
+  assign s_axi_rvalid = s_axi_rvalid_q & rst_n;
+  assign m_axi_awvalid = m_axi_awvalid_q & rst_n;
+  assign m_axi_wvalid = m_axi_wvalid_q & rst_n;
+  assign m_axi_bready = m_axi_bready_q & rst_n;
+  assign m_axi_arvalid = m_axi_arvalid_q & rst_n;
+  assign m_axi_rready = m_axi_rready_q & rst_n;
+
   // scan chains are stitched in layout
   assign scan_out = 4'd0;
 
-  // address decoder
-  wire [27:0] decode_page;
-  wire        decode_hit;
-  wire [2:0]  decode_target;
+  // address decoders
+  wire [27:0] aw_page;
+  wire        aw_hit;
+  wire [2:0]  aw_target;
+  wire [27:0] ar_page;
+  wire        ar_hit;
+  wire [2:0]  ar_target;
 
   slice_decoder u_decoder (
     .clk       (clk),
@@ -121,9 +150,12 @@ module port_slice (
     .cfg_we    (cfg_we),
     .cfg_addr  (cfg_addr),
     .cfg_wdata (cfg_wdata),
-    .page      (decode_page),
-    .hit       (decode_hit),
-    .target    (decode_target)
+    .aw_page   (aw_page),
+    .aw_hit    (aw_hit),
+    .aw_target (aw_target),
+    .ar_page   (ar_page),
+    .ar_hit    (ar_hit),
+    .ar_target (ar_target)
   );
 
   // s_axi requests
@@ -157,12 +189,12 @@ module port_slice (
     .s_axi_awprot          (s_axi_awprot),
     .s_axi_awqos           (s_axi_awqos),
     .s_axi_awvalid         (s_axi_awvalid),
-    .s_axi_awready         (s_axi_awready),
+    .s_axi_awready         (s_axi_awready_q),
     .s_axi_wdata           (s_axi_wdata),
     .s_axi_wstrb           (s_axi_wstrb),
     .s_axi_wlast           (s_axi_wlast),
     .s_axi_wvalid          (s_axi_wvalid),
-    .s_axi_wready          (s_axi_wready),
+    .s_axi_wready          (s_axi_wready_q),
     .s_axi_arid            (s_axi_arid),
     .s_axi_araddr          (s_axi_araddr),
     .s_axi_arlen           (s_axi_arlen),
@@ -173,10 +205,13 @@ module port_slice (
     .s_axi_arprot          (s_axi_arprot),
     .s_axi_arqos           (s_axi_arqos),
     .s_axi_arvalid         (s_axi_arvalid),
-    .s_axi_arready         (s_axi_arready),
-    .decode_page           (decode_page),
-    .decode_hit            (decode_hit),
-    .decode_target         (decode_target),
+    .s_axi_arready         (s_axi_arready_q),
+    .aw_page               (aw_page),
+    .aw_hit                (aw_hit),
+    .aw_target             (aw_target),
+    .ar_page               (ar_page),
+    .ar_hit                (ar_hit),
+    .ar_target             (ar_target),
     .buffer_write_want     (out_w_want),
     .buffer_write_grant    (out_w_grant),
     .buffer_write_addr     (out_w_addr),
@@ -554,17 +589,17 @@ module port_slice (
     .m_axi_awcache  (m_axi_awcache),
     .m_axi_awprot   (m_axi_awprot),
     .m_axi_awqos    (m_axi_awqos),
-    .m_axi_awvalid  (m_axi_awvalid),
+    .m_axi_awvalid  (m_axi_awvalid_q),
     .m_axi_awready  (m_axi_awready),
     .m_axi_wdata    (m_axi_wdata),
     .m_axi_wstrb    (m_axi_wstrb),
     .m_axi_wlast    (m_axi_wlast),
-    .m_axi_wvalid   (m_axi_wvalid),
+    .m_axi_wvalid   (m_axi_wvalid_q),
     .m_axi_wready   (m_axi_wready),
     .m_axi_bid      (m_axi_bid),
     .m_axi_bresp    (m_axi_bresp),
     .m_axi_bvalid   (m_axi_bvalid),
-    .m_axi_bready   (m_axi_bready),
+    .m_axi_bready   (m_axi_bready_q),
     .m_axi_arid     (m_axi_arid),
     .m_axi_araddr   (m_axi_araddr),
     .m_axi_arlen    (m_axi_arlen),
@@ -574,14 +609,14 @@ module port_slice (
     .m_axi_arcache  (m_axi_arcache),
     .m_axi_arprot   (m_axi_arprot),
     .m_axi_arqos    (m_axi_arqos),
-    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arvalid  (m_axi_arvalid_q),
     .m_axi_arready  (m_axi_arready),
     .m_axi_rid      (m_axi_rid),
     .m_axi_rdata    (m_axi_rdata),
     .m_axi_rresp    (m_axi_rresp),
     .m_axi_rlast    (m_axi_rlast),
     .m_axi_rvalid   (m_axi_rvalid),
-    .m_axi_rready   (m_axi_rready),
+    .m_axi_rready   (m_axi_rready_q),
     .aw_load        (aw_load),
     .ar_load        (ar_load),
     .address_fields (address_fields),
@@ -677,13 +712,13 @@ module port_slice (
     .reset        (reset),
     .s_axi_bid    (s_axi_bid),
     .s_axi_bresp  (s_axi_bresp),
-    .s_axi_bvalid (s_axi_bvalid),
+    .s_axi_bvalid (s_axi_bvalid_q),
     .s_axi_bready (s_axi_bready),
     .s_axi_rid    (s_axi_rid),
     .s_axi_rdata  (s_axi_rdata),
     .s_axi_rresp  (s_axi_rresp),
     .s_axi_rlast  (s_axi_rlast),
-    .s_axi_rvalid (s_axi_rvalid),
+    .s_axi_rvalid (s_axi_rvalid_q),
     .s_axi_rready (s_axi_rready),
     .b_reserve    (b_reserve),
     .b_cancel     (b_cancel),

@@ -144,7 +144,6 @@ module slice_axi_manager (
     .hold           (1'b0),
     .in_valid       (length_push),
     .in_ready       (length_ready),
-    .in_ready_next  (),
     .in_data        (length_beats),
     .out_valid      (length_valid),
     .out_valid_next (),
@@ -180,7 +179,7 @@ module slice_axi_manager (
 
   wire [72:0] w_out;
 
-  slice_out_queue #(.WIDTH(73)) u_w_out (
+  slice_out_queue #(.WIDTH(73), .CLEAR_BITS(9)) u_w_out (
     .clk       (clk),
     .reset     (reset),
     .reserve   (w_issue),
@@ -228,7 +227,6 @@ module slice_axi_manager (
     .hold           (1'b0),
     .in_valid       (m_axi_rvalid),
     .in_ready       (m_axi_rready),
-    .in_ready_next  (),
     .in_data        ({m_axi_rid, m_axi_rresp, m_axi_rlast, m_axi_rdata}),
     .out_valid      (r_valid),
     .out_valid_next (),

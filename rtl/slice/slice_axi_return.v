@@ -34,7 +34,7 @@ module slice_axi_return (
 
   wire [9:0] b_out;
 
-  slice_out_queue #(.WIDTH(10)) u_b_out (
+  slice_out_queue #(.WIDTH(10), .CLEAR_BITS(10)) u_b_out (
     .clk       (clk),
     .reset     (reset),
     .reserve   (b_reserve),
@@ -71,7 +71,6 @@ module slice_axi_return (
     .hold           (1'b0),
     .in_valid       (burst_push),
     .in_ready       (burst_room),
-    .in_ready_next  (),
     .in_data        (burst_data),
     .out_valid      (burst_valid),
     .out_valid_next (),
@@ -106,7 +105,7 @@ module slice_axi_return (
 
   wire [74:0] r_out;
 
-  slice_out_queue #(.WIDTH(75)) u_r_out (
+  slice_out_queue #(.WIDTH(75), .CLEAR_BITS(11)) u_r_out (
     .clk       (clk),
     .reset     (reset),
     .reserve   (r_issue),

@@ -30,9 +30,12 @@ module slice_axi_subordinate (
   input  wire        s_axi_arvalid,
   output wire        s_axi_arready,
 
-  output wire [27:0] decode_page,
-  input  wire        decode_hit,
-  input  wire [2:0]  decode_target,
+  output wire [27:0] aw_page,
+  input  wire        aw_hit,
+  input  wire [2:0]  aw_target,
+  output wire [27:0] ar_page,
+  input  wire        ar_hit,
+  input  wire [2:0]  ar_target,
 
   output wire        buffer_write_want,
   input  wire        buffer_write_grant,
@@ -124,7 +127,6 @@ module slice_axi_subordinate (
     .hold           (write_allowance_empty),
     .in_valid       (s_axi_wvalid),
     .in_ready       (w_fifo_ready),
-    .in_ready_next  (),
     .in_data        ({s_axi_wstrb, s_axi_wdata}),
     .out_valid      (w_valid),
     .out_valid_next (),
@@ -134,33 +136,46 @@ module slice_axi_subordinate (
 
   assign s_axi_wready = w_fifo_ready;
 
-  // shared decoder, alternating between the two address channels
-  // The choice is made a cycle ahead, so that the page select comes straight
-  // from a register.
-  wire aw_decoded_ready;
-  wire ar_decoded_ready;
-  wire aw_decoded_ready_next;
-  wire ar_decoded_ready_next;
-  reg  decode_prefer_read;
-  reg  pick_read;
+  // decode in the cycle after the handshake
+  // The route is kept beside the held address, so that a region write that
+  // lands while the address waits for the decoded queue cannot change it.
+  reg        aw_fresh;
+  reg        aw_route_hit;
+  reg  [2:0] aw_route_target;
+  reg        ar_fresh;
+  reg        ar_route_hit;
+  reg  [2:0] ar_route_target;
+  wire       aw_decoded_ready;
+  wire       ar_decoded_ready;
 
-  wire aw_can = aw_full & aw_decoded_ready;
-  wire ar_can = ar_full & ar_decoded_ready;
-  wire aw_can_next = aw_full_next & aw_decoded_ready_next;
-  wire ar_can_next = ar_full_next & ar_decoded_ready_next;
-  wire prefer_read_next = (aw_can & ar_can) ? ~decode_prefer_read : decode_prefer_read;
+  assign aw_page = aw_hold[39:12];
+  assign ar_page = ar_hold[39:12];
+  assign aw_pop = aw_full & aw_decoded_ready;
+  assign ar_pop = ar_full & ar_decoded_ready;
 
-  assign aw_pop = aw_can & ~pick_read;
-  assign ar_pop = ar_can & pick_read;
-  assign decode_page = pick_read ? ar_hold[39:12] : aw_hold[39:12];
+  wire       aw_miss = aw_fresh ? ~aw_hit : ~aw_route_hit;
+  wire [2:0] aw_dest = aw_fresh ? aw_target : aw_route_target;
+  wire       ar_miss = ar_fresh ? ~ar_hit : ~ar_route_hit;
+  wire [2:0] ar_dest = ar_fresh ? ar_target : ar_route_target;
 
   always @(posedge clk) begin
     if (reset) begin
-      decode_prefer_read <= 1'b0;
-      pick_read <= 1'b0;
+      aw_fresh <= 1'b0;
+      ar_fresh <= 1'b0;
     end else begin
-      decode_prefer_read <= prefer_read_next;
-      pick_read <= ar_can_next & (~aw_can_next | prefer_read_next);
+      aw_fresh <= aw_push;
+      ar_fresh <= ar_push;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (aw_fresh) begin
+      aw_route_hit <= aw_hit;
+      aw_route_target <= aw_target;
+    end
+    if (ar_fresh) begin
+      ar_route_hit <= ar_hit;
+      ar_route_target <= ar_target;
     end
   end
 
@@ -177,8 +192,7 @@ module slice_axi_subordinate (
     .hold           (1'b0),
     .in_valid       (aw_pop),
     .in_ready       (aw_decoded_ready),
-    .in_ready_next  (aw_decoded_ready_next),
-    .in_data        ({~decode_hit, decode_target, aw_hold}),
+    .in_data        ({aw_miss, aw_dest, aw_hold}),
     .out_valid      (aw_decoded_valid),
     .out_valid_next (),
     .out_ready      (aw_decoded_pop),
@@ -191,8 +205,7 @@ module slice_axi_subordinate (
     .hold           (1'b0),
     .in_valid       (ar_pop),
     .in_ready       (ar_decoded_ready),
-    .in_ready_next  (ar_decoded_ready_next),
-    .in_data        ({~decode_hit, decode_target, ar_hold}),
+    .in_data        ({ar_miss, ar_dest, ar_hold}),
     .out_valid      (ar_decoded_valid),
     .out_valid_next (read_part_valid_next),
     .out_ready      (ar_decoded_pop),
@@ -274,7 +287,6 @@ module slice_axi_subordinate (
     .hold           (1'b0),
     .in_valid       (part_push),
     .in_ready       (parts_ready),
-    .in_ready_next  (),
     .in_data        ({aw_decerr, write_burst_end, aw_decoded[75:73], aw_control, write_count_now, write_addr}),
     .out_valid      (write_part_valid),
     .out_valid_next (write_part_valid_next),

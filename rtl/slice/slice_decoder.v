@@ -5,14 +5,18 @@ module slice_decoder (
   input  wire        cfg_we,
   input  wire [6:0]  cfg_addr,
   input  wire [27:0] cfg_wdata,
-  input  wire [27:0] page,
-  output reg         hit,
-  output reg  [2:0]  target
+  input  wire [27:0] aw_page,
+  output reg         aw_hit,
+  output reg  [2:0]  aw_target,
+  input  wire [27:0] ar_page,
+  output reg         ar_hit,
+  output reg  [2:0]  ar_target
 );
 
   `include "artery_config.vh"
 
-  wire [REGIONS-1:0]    region_hit;
+  wire [REGIONS-1:0]    aw_region_hit;
+  wire [REGIONS-1:0]    ar_region_hit;
   wire [REGIONS*4-1:0]  region_target;
 
   genvar region;
@@ -68,21 +72,28 @@ module slice_decoder (
         end
       end
 
-      assign region_hit[region] = enable & (page >= base) & (page <= limit);
+      assign aw_region_hit[region] = enable & (aw_page >= base) & (aw_page <= limit);
+      assign ar_region_hit[region] = enable & (ar_page >= base) & (ar_page <= limit);
       assign region_target[region*4 +: 4] = port;
     end
   endgenerate
 
-  // lowest region wins
+  // lowest region wins, one comparator set per address channel
   // A hit on a target of 8 or more counts as a miss.
   integer index;
   always @(*) begin
-    hit = 1'b0;
-    target = 3'd0;
+    aw_hit = 1'b0;
+    aw_target = 3'd0;
+    ar_hit = 1'b0;
+    ar_target = 3'd0;
     for (index = REGIONS - 1; index >= 0; index = index - 1) begin
-      if (region_hit[index]) begin
-        hit = ~region_target[index*4+3];
-        target = region_target[index*4 +: 3];
+      if (aw_region_hit[index]) begin
+        aw_hit = ~region_target[index*4+3];
+        aw_target = region_target[index*4 +: 3];
+      end
+      if (ar_region_hit[index]) begin
+        ar_hit = ~region_target[index*4+3];
+        ar_target = region_target[index*4 +: 3];
       end
     end
   end

@@ -7,7 +7,6 @@ module slice_fifo #(
   input  wire             hold,
   input  wire             in_valid,
   output wire             in_ready,
-  output wire             in_ready_next,
   input  wire [WIDTH-1:0] in_data,
   output wire             out_valid,
   output wire             out_valid_next,
@@ -49,7 +48,6 @@ module slice_fifo #(
   end
 
   assign in_ready = ready_q;
-  assign in_ready_next = ready_next;
   assign out_valid = count != 0;
   assign out_valid_next = count_next != 0;
   assign out_data = entry[0];

@@ -1,5 +1,6 @@
 module slice_out_queue #(
-  parameter WIDTH = 8
+  parameter WIDTH      = 8,
+  parameter CLEAR_BITS = 0
 ) (
   input  wire             clk,
   input  wire             reset,
@@ -48,8 +49,15 @@ module slice_out_queue #(
   end
 
   // output register
+  // Its upper CLEAR_BITS bits (response code and other side fields) are
+  // cleared by reset and loaded only with an entry, so that they are known
+  // before the first transfer.
+  localparam [WIDTH-1:0] CLEAR = ~({WIDTH{1'b1}} >> CLEAR_BITS);
+
   always @(posedge clk) begin
-    if (out_free) begin
+    if (reset) begin
+      out_data_q <= out_data_q & ~CLEAR;
+    end else if (out_free & ((stored != 2'd0) | push)) begin
       if (stored != 2'd0)
         out_data_q <= entry0;
       else

@@ -1,5 +1,6 @@
 module ahb_bridge (
   input  wire        clk,
+  input  wire        rst_n,
   input  wire        reset_n,
   input  wire        scan_en,
 
@@ -11,7 +12,7 @@ module ahb_bridge (
   input  wire [3:0]  ahb_hprot,
   input  wire [31:0] ahb_hwdata,
   input  wire        ahb_hready,
-  output reg         ahb_hreadyout,
+  output wire        ahb_hreadyout,
   output reg         ahb_hresp,
   output reg  [31:0] ahb_hrdata,
 
@@ -50,6 +51,7 @@ module ahb_bridge (
   localparam STATE_ERROR_LAST = 3'd5;
 
   reg [2:0]  state;
+  reg        hreadyout_q;
   reg [1:0]  step;
   reg [31:0] address;
   reg [7:0]  upper;
@@ -78,8 +80,9 @@ module ahb_bridge (
   );
 
   // address phase
-  wire start = ahb_hsel & ahb_hready & ahb_htrans[1] & ahb_hreadyout;
+  wire start = ahb_hsel & ahb_hready & ahb_htrans[1] & hreadyout_q;
   wire decode = state == STATE_DECODE;
+  wire wide = (size == 3'd3) | size[2];
 
   wire address_clk;
   wire wdata_clk;
@@ -182,18 +185,24 @@ module ahb_bridge (
     end
   end
 
+  // HREADYOUT falls with rst_n, the synchronized reset. Its register follows
+  // rst_n a cycle late while the registered reset_n is low, so the gate never
+  // passes the rising edge of rst_n, and HREADYOUT is high when ahb_hresetn
+  // releases the cluster.
+  assign ahb_hreadyout = hreadyout_q & rst_n;
+
   // transfer sequence
   always @(posedge clk) begin
     if (!reset_n) begin
       state <= STATE_IDLE;
       step <= 2'd0;
-      ahb_hreadyout <= 1'b1;
+      hreadyout_q <= rst_n;
       ahb_hresp <= 1'b0;
     end else begin
       case (state)
         STATE_DECODE: begin
           step <= 2'd0;
-          if (lookup_hit) begin
+          if (lookup_hit & ~wide) begin
             state <= STATE_SEND;
           end else begin
             ahb_hresp <= 1'b1;
@@ -214,22 +223,22 @@ module ahb_bridge (
               ahb_hresp <= 1'b1;
               state <= STATE_ERROR;
             end else begin
-              ahb_hreadyout <= 1'b1;
+              hreadyout_q <= 1'b1;
               state <= STATE_IDLE;
             end
           end
         end
         STATE_ERROR: begin
-          ahb_hreadyout <= 1'b1;
+          hreadyout_q <= 1'b1;
           state <= STATE_ERROR_LAST;
         end
         default: begin
           ahb_hresp <= 1'b0;
           if (start) begin
-            ahb_hreadyout <= 1'b0;
+            hreadyout_q <= 1'b0;
             state <= STATE_DECODE;
           end else begin
-            ahb_hreadyout <= 1'b1;
+            hreadyout_q <= 1'b1;
             state <= STATE_IDLE;
           end
         end

@@ -9,7 +9,7 @@ module apb_regs (
   input  wire        apb_pwrite,
   input  wire [11:0] apb_paddr,
   input  wire [31:0] apb_pwdata,
-  output reg         apb_pready,
+  output wire        apb_pready,
   output reg  [31:0] apb_prdata,
   output reg         apb_pslverr,
 
@@ -88,6 +88,12 @@ module apb_regs (
   // transfer control
   reg [1:0]  state;
   reg        scratch_write;
+  reg        pready_q;
+
+  // PREADY falls as soon as the synchronized presetn asserts. The register is
+  // still held low by the reset when it releases, so the gate never passes
+  // its rising edge.
+  assign apb_pready = pready_q & reset_n;
 
   // a transfer whose setup phase fell in the reset is taken up in its access phase
   wire transfer = apb_psel;
@@ -98,7 +104,7 @@ module apb_regs (
       request <= 1'b0;
       scratch_write <= 1'b0;
       scratch <= 32'd0;
-      apb_pready <= 1'b0;
+      pready_q <= 1'b0;
       apb_prdata <= 32'd0;
       apb_pslverr <= 1'b0;
     end else begin
@@ -106,14 +112,14 @@ module apb_regs (
         STATE_IDLE: begin
           if (transfer) begin
             if (refused | (clk_side & fabric_reset_seen)) begin
-              apb_pready <= 1'b1;
+              pready_q <= 1'b1;
               apb_pslverr <= 1'b1;
               apb_prdata <= 32'd0;
               state <= STATE_RESPOND;
             end else if (clk_side) begin
               state <= STATE_START;
             end else begin
-              apb_pready <= 1'b1;
+              pready_q <= 1'b1;
               apb_pslverr <= 1'b0;
               apb_prdata <= apb_pwrite ? 32'd0 : pclk_read_data;
               scratch_write <= apb_pwrite & is_scratch;
@@ -126,13 +132,13 @@ module apb_regs (
             scratch <= apb_pwdata;
           end
           scratch_write <= 1'b0;
-          apb_pready <= 1'b0;
+          pready_q <= 1'b0;
           apb_pslverr <= 1'b0;
           state <= STATE_IDLE;
         end
         STATE_START: begin
           if (fabric_reset_seen) begin
-            apb_pready <= 1'b1;
+            pready_q <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata <= 32'd0;
             state <= STATE_RESPOND;
@@ -144,13 +150,13 @@ module apb_regs (
         default: begin
           if (fabric_reset_seen) begin
             request <= 1'b0;
-            apb_pready <= 1'b1;
+            pready_q <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata <= 32'd0;
             state <= STATE_RESPOND;
           end else if (acknowledge_sync) begin
             request <= 1'b0;
-            apb_pready <= 1'b1;
+            pready_q <= 1'b1;
             apb_pslverr <= 1'b0;
             apb_prdata <= held_write ? 32'd0 : {4'd0, read_data};
             state <= STATE_RESPOND;

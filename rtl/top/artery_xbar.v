@@ -851,6 +851,7 @@ module artery_xbar (
   // AHB-Lite bridge, port 8
   ahb_bridge u_bridge (
     .clk             (clk),
+    .rst_n           (fabric_reset_n),
     .reset_n         (core_reset_n),
     .scan_en         (scan_en),
     .ahb_hsel        (ahb_hsel),
