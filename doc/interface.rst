@@ -298,8 +298,9 @@ write response 8 cycles      12 cycles
 These values hold for a request whose address phase is sent, as for the first
 request between two ports, when no other source has used the output for that
 class in between. A request whose address is restored from the previous one of
-its kind between the same ports takes one cycle less, and a change of source at
-the output adds one cycle.
+its kind between the same ports takes one cycle less, except a write that goes
+with no header at all, which takes 8 cycles. A change of source at the output
+adds one cycle to any path.
 
 Back-to-back sequential 8-beat INCR bursts of 64-bit beats from one source to
 one target, with one ID and equal attributes, take 8 cycles per burst in each

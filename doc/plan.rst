@@ -330,8 +330,9 @@ write response      8        m_axi B register, subordinate-side OTT, packer, inp
 =================== ======== =========================================================
 
 The values hold for a request whose address phase is sent. One whose address is
-restored takes one cycle less, because the CO is then the first phase, and a
-source marker at the output adds one cycle. The limit is 12 cycles for every path.
+restored takes one cycle less, because the CO is then the first phase. A write
+with no header at all takes 8 cycles, because its first phase is a data beat
+read from the outbound buffer. A source marker at the output adds one cycle. The limit is 12 cycles for every path.
 
 Throughput
 ~~~~~~~~~~
