@@ -255,3 +255,31 @@ specification after the link and allocator changes of rows R21 to R24.
      - minor
      - Reset synchronizers are left out of scan and bypassed by ``test_mode``.
      - scan shift simulation
+   * - M1
+     - Model check: with the packer's state updated only when the link takes a
+       phase, three 1-beat writes A to B at X, X+8 and X+8 sent the third with
+       no header, and B restored X+16.
+     - serious
+     - The packer's state changes when a phase is loaded into its link
+       register, which never withdraws it; the unpacker's when it is taken.
+     - pipeline model and its broken variant 1; bench scenario 1 of the model
+       document is not yet a directed test
+   * - M2
+     - Model check: a strobe SP at a sub-transaction boundary was not taken as
+       the start of a headerless write and was attributed to the wrong source.
+     - moderate
+     - The strobe SP is the first phase of a headerless write, routed and
+       marked like a WD.
+     - message model; bench ``test=random``
+   * - M3
+     - Model check: an input port that took its route when a header entered
+       the queue restored a write with none to restore.
+     - moderate
+     - Routes are taken when the head is granted.
+     - pipeline model and its broken variant 4
+   * - M4
+     - Model check: a refused request that changed the output's last source
+       sent a later write without its marker.
+     - moderate
+     - A refusal leaves pointer, lock and last source unchanged.
+     - pipeline model and its broken variant 3

@@ -101,7 +101,8 @@ kind    class     meaning
 ======= ========= ========================================================
 00      request   byte strobes ``data[7:0]`` for the next WD only
 01      response  response code ``data[1:0]`` for the next RD and the
-                  beats after it, until another SP of this kind
+                  later beats of the same read response, until another
+                  SP of this kind
 10      either    source marker, source port in ``data[59:56]``
 ======= ========= ========================================================
 
@@ -116,8 +117,14 @@ Restoration
 
 The packer of each slice keeps, for each peer, the next write address, the
 next read address and the last write control. The unpacker keeps the same state
-for each source, and also the last read RP of each source. The state changes
-only when a phase is accepted on the link, never on an offer that is refused.
+for each source, and also the last read RP of each source. The packer's state
+changes when a sub-transaction's phases are loaded into its link register,
+because a loaded phase is never withdrawn and the next sub-transaction is
+compared in the cycle in which the last phase of the previous one is taken.
+Waiting for the link to take the phase would compare the next one against
+stale state, and back-to-back bursts would lose their restoration. The
+unpacker's state, and the crossbar's routes and last sources, change only when
+a phase is taken, never on an offer that is refused.
 After a sub-transaction of address ``a``, ``n`` beats and size ``s`` to peer
 ``p``, the next address of that kind is ``a + (n << s)`` (40 bits, wrapping) if
 the burst was INCR, and is invalid otherwise.
@@ -130,10 +137,13 @@ The packer omits:
   address;
 * the CO of a write when every CO field and the beat count equal the peer's
   last write control, and the write can be sent with no header at all (below).
-  A write with WA omitted but CO present is routed by its CO.
+  A write with WA omitted but CO present is routed by its CO. A write whose WA
+  is sent also sends its CO, although the SNP paper's Table 3 would allow WA
+  followed by WD.
 * the RP of a read response when its ID, code and beat count equal those of the
-  previous response-class sub-transaction on the link, and that one was a read
-  response to the same peer.
+  previous response-class sub-transaction's RP on the link, and that one was a
+  read response to the same peer. The code compared is the RP's, not that of a
+  later response-code SP.
 
 The CO of a read request and the RP of a write response are never omitted.
 Restoration is tracked per kind, so reads and writes between one pair of ports
@@ -151,7 +161,11 @@ Routing of headerless sub-transactions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each link input port keeps, for each class, the destination, the beat count and
-the kind of the last sub-transaction. A headerless one is routed with them. Each
+the kind of the last sub-transaction, taken when the head of its queue is
+granted, not when it enters the queue. A headerless one is routed with them.
+A strobe SP at a sub-transaction boundary is the first phase of a headerless
+write and is routed, and preceded by a marker, like a WD. A request that the
+allocator refuses leaves the output's pointer, lock and last source unchanged. Each
 output keeps, for each class, the source of the last sub-transaction that it
 carried. When the allocator grants a headerless first phase from input ``i`` to
 an output whose last source for that class is not ``i``, the output first
