@@ -130,7 +130,7 @@ offset  name              access side description
 0x108   ``REGION_CTRL``   RW     clk  bit 0 enable, bits 7:4 target port
 ======= ================= ====== ==== =================================================
 
-Regions are numbered 0 to ``REGIONS`` - 1 (16 in this build). Unused bits read
+Regions are numbered 0 to ``REGIONS`` - 1 (8 in this build). Unused bits read
 as 0 and every ``clk``-side register resets to 0 under ``rst_n``.
 
 An access completes with PSLVERR, and changes nothing, in these cases:

@@ -1,2 +1,2 @@
 // region count of every address decoder, chosen from the first synthesis
-localparam REGIONS = 16;
+localparam REGIONS = 8;
