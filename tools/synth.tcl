@@ -37,7 +37,20 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Enables that the RTL leaves as muxes become clock gates when a gate cell is named. The equivalence
+# check then needs the hints of this run, which name the gated registers.
+set clock_gate ""
+if {[info exists env(SYNTH_CLOCK_GATE)]} {
+    set clock_gate $env(SYNTH_CLOCK_GATE)
+}
+if {$clock_gate ne ""} {
+    set_clock_gating -cells $clock_gate
+}
+
 synthesize -effort high -stages $output_dir/stages
+if {$clock_gate ne ""} {
+    write_hints $output_dir/hints
+}
 report_results > $output_dir/results.rpt
 report_cell_usage > $output_dir/cells.rpt
 report_design_area > $output_dir/area.rpt

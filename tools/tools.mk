@@ -5,12 +5,15 @@ export PLATFORM_DIR
 
 TOOL_THREADS := 8
 
-# synthesis: top, output folder, constraints, black boxes, sources. The sources are read from a copy in
+# synthesis: top, output folder, constraints, black boxes, sources, and the clock gate cell for
+# enables that synthesis turns into gates (none keeps the enable muxes). The sources are read from a copy in
 # the output folder, which the equivalence check then takes as its reference, so that an edit made
 # while the flow runs cannot set the netlist against other RTL.
 SYNTH_VTS := RVT LVT
-synthesize = rm -rf $(2)/sources && mkdir -p $(2)/sources && cp --parents $(5) rtl/artery_config.vh $(2)/sources \
-	&& SYNTH_THREADS=$(TOOL_THREADS) SYNTH_VTS="$(SYNTH_VTS)" gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" \
+
+synthesize = rm -rf $(2)/sources $(2)/hints && mkdir -p $(2)/sources && cp --parents $(5) rtl/artery_config.vh $(2)/sources \
+	&& SYNTH_THREADS=$(TOOL_THREADS) SYNTH_VTS="$(SYNTH_VTS)" SYNTH_CLOCK_GATE=$(6) \
+	gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" \
 	$(FLOW_VIEWS) $(2)/sources/rtl $(addprefix $(2)/sources/,$(5)) > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }; grep -E 'FLOW-04[0-2]' $(2)/synth.log
 

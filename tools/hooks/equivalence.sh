@@ -36,7 +36,12 @@ ref_libs=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
 gatesyn ref --top "$top" $ref_libs -I "$synth/sources/rtl" --remove-port scan_out --threads "$threads" \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" $sources > "$work/ref.log" 2>&1
 tclsh tools/hooks/drop_port.tcl "$netlist" scan_out "$work/in/net.v"
-cp -r "$(readlink -f "$synth")/stages" "$work/in/stages"
+# a run with inferred clock gates leaves hints that name the gated registers, stages included
+hints=stages
+if [ -d "$synth/hints" ]; then
+    hints=hints
+fi
+cp -r "$(readlink -f "$synth")/$hints" "$work/in/stages"
 
 golden_x=free
 if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
