@@ -26,6 +26,13 @@ scan chains         ``flow/port_slice/stitch.tcl``        ``5_stitch.odb``, ``re
 placement           ``flow/port_slice/place.tcl``         ``6_place.odb``, ``port_slice.placed.def``,
                                                           ``port_slice.placed.v``, ``reports/place.*``
 shift mode          ``flow/port_slice/shift_timing.tcl``  ``reports/shift.*``, ``reports/check_setup_shift.rpt``
+clock tree          ``flow/port_slice/cts.tcl``           ``7_cts.odb``, ``reports/cts.*``
+global routing      ``flow/port_slice/global_route.tcl``  ``8_global_route.odb``, ``8_global_route.guide``,
+                                                          ``reports/global_route*``
+detailed routing    ``flow/port_slice/route.tcl``         ``9_route.odb``, ``reports/route*``
+fill and views      ``flow/port_slice/finish.tcl``        ``port_slice.final.odb``, ``port_slice.final.def``,
+                                                          ``port_slice.final.v``, ``reports/final.*``
+GDS                 ``flow/common/gds.py``                ``port_slice.gds``
 picture             ``flow/common/picture.tcl``           ``port_slice.placed.png``
 equivalence         ``tools/hooks/equivalence.sh``        ``equiv/``
 =================== ===================================== ===============================================
@@ -52,7 +59,16 @@ make target               runs
 ``picture``               PNG of the placed partition
 ``flow-ci``               ``place``, ``shift-timing``, ``equiv`` and both
                           floorplan checks
+``cts``                   the partition through the clock tree
+``global-route``          the partition through global routing
+``route``                 the partition through detailed routing
+``final``                 fill, the final database, DEF and netlist
+``gds``                   the GDS of the routed partition
 ========================= ====================================================
+
+The stages from the clock tree on append a line to ``build/flow/runs.txt``
+with their cell count, SLVT share, utilization, setup and hold slack, or the
+router's marker count.
 
 The flow stops on a Tcl error, on a constraint or query that matches nothing,
 on a gap that ``check_setup`` reports (an unconstrained endpoint, a missing
@@ -82,7 +98,9 @@ The die width is a multiple of 0.432 um, which is eight placement sites and
 nine M5 tracks. The height is 570 rows of 0.27 um, so the ratio is 2.001. The
 floorplan stage reports the utilization of the present netlist at this
 outline, and the die that 56 % would need for it. The outline stays as it is
-until the architects change the region count.
+until the architects change the region count. At eight regions the present
+netlist fills 50.2 % of this outline, and 56 % would need a die of about
+73.1 x 146.2 um.
 
 Macros
 ~~~~~~
@@ -93,10 +111,10 @@ left edge of the LEF outline, on M4.
 ======================= ======= ======= ================ =========================
 instance                macro   orient  lower left (um)  place
 ======================= ======= ======= ================ =========================
-``u_inbound``           128x64  MY      1.080, 64.530    west edge, middle band
-``u_outbound``          128x64  R0      67.446, 55.890   east edge, middle band
-``u_manager_ott``       32x46   MY      1.080, 123.120   west edge, outer band
-``u_subordinate_ott``   32x46   R0      69.714, 123.120  east edge, outer band
+``u_inbound``           128x64  MY      1.093, 64.800    west edge, middle band
+``u_outbound``          128x64  R0      67.425, 56.160   east edge, middle band
+``u_manager_ott``       32x46   MY      1.105, 123.120   west edge, outer band
+``u_subordinate_ott``   32x46   R0      69.729, 123.120  east edge, outer band
 ======================= ======= ======= ================ =========================
 
 Each burst buffer stands upright against a side of the core with its pins
@@ -108,8 +126,17 @@ output registers of the AXI ports. The manager-side table serves ``s_axi`` and
 stands on the west side, the subordinate-side table serves ``m_axi`` on the
 east side, under their own pins.
 
-Every macro is flush with the core edge, because rows narrower than a tap
-interval beside a macro get no tap. Rows are cut 2.16 um (eight rows) around
+Every macro stands against the core edge, because rows narrower than a tap
+interval beside a macro get no tap. Its lower edge lies on a multiple of
+2.16 um, which is eight rows and 45 M4 tracks, so that every M4 pin is on a
+track. In x the pin column is centred on an M3 track, which moves the macro
+less than one track (36 nm) away from the core edge. The pins are 24 nm
+squares, 24 nm from the ends of the macro's M4 supply bars. The router reached
+a few of them with a via dropped beside the pin, inside the 0.1 um strip that
+the macro leaves free on M4, and broke the spacing to the bar (four to nine
+markers, all at register file pins). The floorplan therefore closes M5 over
+that strip beside each pin column, and the pins are reached on M4 from outside
+or by a via on the pin. Rows are cut 2.16 um (eight rows) around
 each macro. A soft placement blockage 3.24 um wide in front of each pin edge
 keeps logic out of that strip in global placement. Legalization and repair may
 still use it, which leaves room for the pin wires and for the hold buffers
@@ -163,6 +190,12 @@ After the floorplan every DFFHQN flop becomes the SDFH flop of the same drive
 and threshold voltage, with SE on ``scan_en``. Flops named in ``scan_skip`` of
 the settings (the first stages of synchronizers) stay plain. The partition has
 none. SDFH has only QN, so the chains invert.
+
+Synthesis turns most register enables into clock gates (``ICGx1``), and gives
+these gates a test enable tied low. The scan stage joins that pin of every
+such gate to ``scan_en``, as the RTL's own gates are, so that every flop is
+clocked during shift. It stops on a gate whose test enable is on any other
+net.
 
 After the first placement the flops are sorted by x into four columns of equal
 count. Chain k runs from ``scan_in[k]`` north through the west half of its
@@ -265,26 +298,116 @@ figures through them are estimates.
 ================================== =================
 figure                             value
 ================================== =================
-synthesized cells                  36,327
-cells at placement (taps excluded) 39,816
-utilization at the floorplan       54.8 %
-utilization after placement        63.8 %
-SLVT share of cells                8.1 %
-WNS / TNS                          +60.0 ps / 0 ps
-worst hold                         +28.0 ps
-global placement overflow          0.0994
-static drop estimate, VDD / VSS    0.70 % / 0.70 %
-scan chains                        2,409 to 2,410 flops
+synthesized cells                  29,873
+cells at placement (taps excluded) 32,682
+utilization at the floorplan       52.9 %
+utilization after placement        61.1 %
+SLVT share of cells                5.1 %
+WNS / TNS                          +31.2 ps / 0 ps
+worst hold                         +23.1 ps
+global placement overflow          0.0990
+static drop estimate, VDD / VSS    0.23 % / 0.18 %
+scan chains                        2,426 flops each
 ================================== =================
 
-The worst path is ``li_data[63]`` to ``li_ready``, bounded by the 165 ps that
-the link budget leaves. The worst paths between registers run from the link
-receiver's response queue to the read-head registers of the manager-side
-transaction table, 72 ps clear, and through the subordinate-side table's match
-of a returning ID against its stored entries. Utilization grows by about nine
-points from the floorplan to placement, mostly from the scan flops (a fifth
-larger than plain flops), the port buffers and setup repair.
+The worst path runs from the held write address of the subordinate port to
+the ready flag of its write FIFO. The link path from ``li_data[63]`` to
+``li_ready``, bounded by the 165 ps that the link budget leaves, is 46.5 ps
+clear at placement, but it pays the clock latency's variation once the tree
+is built (see below). Utilization grows by about eight points from the
+floorplan to placement, mostly from the scan flops (a fifth larger than plain
+flops), the port buffers and setup repair. The static drop estimate here
+counts 15.6 mW, with every input toggling at 0.2 a cycle and the clock gates
+inferred in synthesis.
 
-A trial global route of an earlier placement (setup repair without margin)
-ended without overflow, using 26 % of M2, 44 % of M3, 46 % of M4 and 36 % of
-M5. It is not part of the flow yet.
+
+
+Clock tree
+----------
+
+From the clock tree on, every stage loads the slow and the fast corner. Setup
+is repaired at the slow corner and hold at both, with 10 ps of hold slack kept
+in hand, because hold inside a partition reads a few picoseconds worse in
+flat timing at the top.
+
+The register files are taken off the clock before the tree is built. Left on,
+the tree builder gives them a branch of their own, which clocks them well
+ahead of the flops and costs hold buffers at every register file input. After
+the tree, each register file gets its own BUFx12, placed beside the nearest
+leaf buffer of the ungated tree and fed from that buffer's input net, so that
+it is clocked at the depth of the flops. The leaf buffers are found from the
+clock port through buffers alone, which keeps the branches behind clock gates
+out. The two clock pins of a register file load about 50 fF, and joined
+directly to a leaf net they slowed its edge to 132 ps at the typical corner.
+Clock wires are estimated with the resistance of M5 rather than the
+platform's average, and clock nets are routed on M4 and M5.
+
+=============================== ===================================
+setting                         value
+=============================== ===================================
+root buffer                     BUFx16f (LVT)
+tree buffers                    BUFx4, BUFx8, BUFx12 (LVT)
+sinks per leaf cluster          24, within 40 um
+skew limit                      25 ps
+slew limit at the registers     45 ps
+=============================== ===================================
+
+The port delays count from the mean clock arrival at the registers, which
+exists only once the tree is built, so the stage reads the constraints again
+after the tree and before repair, and every later stage reads them with the
+tree in place. Note that a port path then pays the on-chip variation of the
+whole clock latency (5 % late at launch against 5 % early at capture, about
+24 ps at 240 ps of latency), which the placement estimate with ideal clocks
+does not show.
+
+Routing
+-------
+
+Global routing runs on M2 to M5 with a 25 % reserve on each layer, and stops
+the flow if overflow remains. Timing is then repaired once more on the global
+route parasitics (setup with a 10 ps margin, hold at both corners), and the
+changed nets are routed again. Detailed routing uses M2 to M5, with cell pins
+reached on M1. The stage counts the router's markers, antenna violations (the
+kit has no antenna rules) and wiring faults.
+
+The last stage fills every gap in the rows with decaps where they fit and
+plain fillers elsewhere, in the threshold voltage of the neighbouring cells,
+and stops on any router marker or wiring fault. It writes the database, the
+DEF and the netlist before extraction, because extraction drops the router's
+patches, and then times the extracted layout.
+
+The GDS is the routed DEF with the kit's drawn cells, merged by KLayout. The
+register files have no drawn view and stay empty cells, which sign-off treats
+as black boxes.
+
+Results after routing
+~~~~~~~~~~~~~~~~~~~~~
+
+From the RTL as it stood at the last run of the flow, with clock gates
+inferred in synthesis. Timing, power and drop are sign-off's readings on its
+own extraction (slow, typical and fast corners, 5 % derates). Figures through
+the register files rest on their typical-only views and the specification's
+macro power, so they are estimates.
+
+================================== =================
+figure                             value
+================================== =================
+cells after routing (taps, fill    38,047
+excluded)
+utilization                        66.2 %
+SLVT share of cells                8.2 %
+setup slack, slow corner           +56.9 ps
+hold slack, fast corner            +7.9 ps
+clock latency (mean, slow corner)  278 ps
+clock skew / port register skew    23.6 ps / 11.5 ps
+worst clock pin slew, typical      30.4 ps
+router markers                     0
+signal wire length                 246,170 um
+power (workload, typical)          34.7 mW
+static drop                        0.67 %
+================================== =================
+
+The worst setup path in the flow's own reading is the link loop from
+``li_phase`` to ``li_ready``, which is also the worst hold path (+3.7 ps in the
+flow, at the fast corner), because its input and output delays both count
+from the mean clock arrival. Hold repair stops there to keep its setup.

@@ -19,11 +19,14 @@ TOP_RTL = $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/slice/*.v)) $(so
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 SLICE_SETTINGS := flow/port_slice/settings.tcl
 
+# enables of the partition's registers become clock gates of this cell in synthesis
+SLICE_CLOCK_GATE ?= ICGx1_ASAP7_75t_R
+
 # layout cells: SLVT only where repair needs it, since the specification caps it at 32 % of cells
 PNR_VTS := RVT LVT SLVT
 
-.PHONY: synth synth-slice synth-top place shift-timing eqcheck check-floorplan check-floorplan-case picture flow-ci \
-	place-slice-checked equiv-slice FORCE
+.PHONY: synth synth-slice synth-top place shift-timing equiv check-floorplan check-floorplan-case picture flow-ci \
+	place-slice-checked equiv-slice cts global-route route final gds FORCE
 .DELETE_ON_ERROR:
 
 synth: synth-slice synth-top
@@ -32,11 +35,11 @@ synth-top: $(TOP_SYNTH)/artery_xbar.v
 place: $(SLICE)/6_place.odb
 shift-timing: $(SLICE)/reports/shift.wns
 picture: $(SLICE)/port_slice.placed.png
-flow-ci: place shift-timing eqcheck check-floorplan check-floorplan-case
+flow-ci: place shift-timing equiv check-floorplan check-floorplan-case
 
 # the names of the CI steps
 place-slice-checked: place shift-timing check-floorplan-case
-equiv-slice: eqcheck
+equiv-slice: equiv
 
 # A stage reruns only when the content of its inputs changes. Each key is a sum over the inputs
 # and the key of the stage before, and is rewritten only when that sum changes.
@@ -47,7 +50,7 @@ define update_key
 endef
 
 # tool settings that change results without touching a file
-KEY_SETTINGS = $(SYNTH_VTS) / $(PNR_VTS)
+KEY_SETTINGS = $(SYNTH_VTS) / $(PNR_VTS) / $(SLICE_CLOCK_GATE)
 
 # run-time macro views
 $(MACRO_VIEWS) &: flow/common/macro_views.tcl
@@ -58,7 +61,7 @@ $(SLICE)/keys/synth: FORCE $(SLICE_RTL) rtl/artery_config.vh $(SLICE_SDC) tools/
 	$(update_key)
 $(SLICE_NETLIST): $(SLICE)/keys/synth
 	@echo "synthesis: port_slice"
-	@$(call synthesize,port_slice,$(SLICE_SYNTH),$(SLICE_SDC),,$(SLICE_RTL))
+	@$(call synthesize,port_slice,$(SLICE_SYNTH),$(SLICE_SDC),,$(SLICE_RTL),$(SLICE_CLOCK_GATE))
 
 $(BUILD)/flow/artery_xbar/keys/synth: FORCE $(TOP_RTL) rtl/artery_config.vh $(TOP_SDC) tools/synth.tcl $(MACRO_VIEWS)
 	$(update_key)
@@ -74,7 +77,7 @@ SLICE_ENV = FLOW_ROOT=$(ROOT) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_DESIGN=port_slice FL
 define run_stage
 	@mkdir -p $(SLICE)/logs $(SLICE)/reports
 	@echo "layout: $(1)"
-	@$(SLICE_ENV) FLOW_IN=$(2) FLOW_OUT=$@ $(if $(3),FLOW_SDC=$(3)) \
+	@$(SLICE_ENV) FLOW_IN=$(2) FLOW_OUT=$@ $(if $(3),FLOW_SDC=$(3)) $(4) \
 		$(call pnr_stage,flow/port_slice/$(1).tcl,$(SLICE)/logs/$(1).log)
 endef
 
@@ -128,11 +131,11 @@ $(SLICE)/port_slice.placed.png: $(SLICE_DEF) flow/common/picture.tcl
 		openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) $(ROOT)/flow/common/picture.tcl > $(SLICE)/logs/picture.log 2>&1
 
 # equivalence of the placed netlist with the RTL
-eqcheck: $(SLICE)/eqcheck/passed
-$(SLICE)/eqcheck/passed: $(SLICE_PLACED)
+equiv: $(SLICE)/equiv/passed
+$(SLICE)/equiv/passed: $(SLICE_PLACED)
 	@rm -f $@
 	@echo "equivalence: placed port_slice against its RTL"
-	@$(call equivalence,port_slice,$(SLICE_PLACED),$(SLICE_SYNTH),$(SLICE)/eqcheck)
+	@$(call equivalence,port_slice,$(SLICE_PLACED),$(SLICE_SYNTH),$(SLICE)/equiv)
 	@touch $@
 
 # floorplan and scan targets of the placed partition
@@ -148,3 +151,65 @@ check-floorplan-case:
 		grep -q "^FAIL: $$name:" $(BUILD)/flow/check_floorplan_case.log || { echo "not rejected: $$name"; missing=1; }; \
 	done < tests/cases/check_floorplan/expected_failures.txt; \
 	[ $$missing -eq 0 ] && echo "check_floorplan rejects the bad floorplan on every expected check"
+
+# clock tree, routing and the final views. From the tree on, hold is repaired at the fast corner
+# too, and port delays count from the mean clock arrival of the built tree.
+CORNER_ENV = FLOW_CORNERS="SS FF"
+BACKEND_ENV = $(CORNER_ENV) FLOW_TREE_BUILT=1
+SLICE_FINAL_ODB := $(SLICE)/port_slice.final.odb
+SLICE_FINAL_DEF := $(SLICE)/port_slice.final.def
+SLICE_FINAL_NETLIST := $(SLICE)/port_slice.final.v
+SLICE_GDS := $(SLICE)/port_slice.gds
+
+cts: $(SLICE)/7_cts.odb
+global-route: $(SLICE)/8_global_route.odb
+route: $(SLICE)/9_route.odb
+final: $(SLICE_FINAL_ODB)
+gds: $(SLICE_GDS)
+
+# one line of runs.txt: time, stage, then the stage's summary
+define record_run
+	@mkdir -p $(BUILD)/flow
+	@{ date -u +%FT%TZ | tr '\n' ' '; echo -n "$(1) "; tr '\n' ' ' < $(SLICE)/reports/$(1).summary; echo; } >> $(BUILD)/flow/runs.txt
+endef
+
+$(SLICE)/keys/cts: FORCE $(SLICE)/keys/place flow/port_slice/cts.tcl $(SLICE_SETTINGS) $(FLOW_COMMON)
+	$(update_key)
+$(SLICE)/7_cts.odb: $(SLICE)/keys/cts | $(SLICE)/6_place.odb
+	$(call run_stage,cts,$(SLICE)/6_place.odb,,$(CORNER_ENV))
+	$(call record_run,cts)
+
+$(SLICE)/keys/global_route: FORCE $(SLICE)/keys/cts flow/port_slice/global_route.tcl $(SLICE_SETTINGS) $(FLOW_COMMON)
+	$(update_key)
+$(SLICE)/8_global_route.odb: $(SLICE)/keys/global_route | $(SLICE)/7_cts.odb
+	$(call run_stage,global_route,$(SLICE)/7_cts.odb,,$(BACKEND_ENV))
+	$(call record_run,global_route)
+
+$(SLICE)/keys/route: FORCE $(SLICE)/keys/global_route flow/port_slice/route.tcl $(SLICE_SETTINGS) $(FLOW_COMMON)
+	$(update_key)
+$(SLICE)/9_route.odb: $(SLICE)/keys/route | $(SLICE)/8_global_route.odb
+	$(call run_stage,route,$(SLICE)/8_global_route.odb,,$(BACKEND_ENV))
+	$(call record_run,route)
+
+$(SLICE)/keys/final: FORCE $(SLICE)/keys/route flow/port_slice/finish.tcl $(SLICE_SETTINGS) $(FLOW_COMMON)
+	$(update_key)
+$(SLICE_FINAL_ODB): $(SLICE)/keys/final | $(SLICE)/9_route.odb
+	$(call run_stage,finish,$(SLICE)/9_route.odb,,$(BACKEND_ENV) FLOW_DEF=$(SLICE_FINAL_DEF) FLOW_NETLIST=$(SLICE_FINAL_NETLIST))
+	$(call record_run,final)
+
+$(SLICE_FINAL_DEF) $(SLICE_FINAL_NETLIST): $(SLICE_FINAL_ODB)
+
+# GDS: the routed DEF with the kit's drawn cells. The register files have no drawn view and stay
+# empty cells, which sign-off takes as black boxes.
+SLICE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SLICE_CELL_GDS = $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(SLICE_GDS): $(SLICE_FINAL_DEF) flow/common/gds.py
+	@echo "gds: port_slice"
+	@klayout -zz -r flow/common/gds.py -rd design=$(SLICE_FINAL_DEF) -rd top=port_slice \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(SLICE_LEFS)" -rd cells="$(SLICE_CELL_GDS)" \
+		-rd allow_empty='fakeregfile_.*' -rd out=$(SLICE)/port_slice.partial.gds > $(SLICE)/logs/gds.log 2>&1 \
+		|| { tail -20 $(SLICE)/logs/gds.log; exit 1; }
+	@mv $(SLICE)/port_slice.partial.gds $@

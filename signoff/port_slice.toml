@@ -3,7 +3,15 @@ design = "designs/port_slice.json"
 
 [files]
 synth = "build/port_slice/synth/port_slice.v"
-def = "build/port_slice/port_slice.placed.def"
+def = "build/port_slice/port_slice.final.def"
+gds = "build/port_slice/port_slice.gds"
+
+# scan flops and chains are added in the layout, and the RTL ties scan_out low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by placement"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -15,15 +15,30 @@ foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
     read_lef $platform/lef/$macro.lef
 }
 
-# slow corner timing views
-foreach vt $::env(FLOW_VTS) {
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# timing views: the slow corner alone up to placement, the fast one too from the clock tree on.
+# The kit has two releases of some fast views, and the oldest matches the other corners.
+set corners SS
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+    set corners $::env(FLOW_CORNERS)
 }
-foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
-    read_liberty $views/$macro.lib
+set corner_option {}
+if {[llength $corners] > 1} {
+    define_corners {*}[string tolower $corners]
+}
+foreach corner $corners {
+    if {[llength $corners] > 1} {
+        set corner_option [list -corner [string tolower $corner]]
+    }
+    foreach vt $::env(FLOW_VTS) {
+        foreach group {INVBUF SIMPLE AO OA} {
+            set views_found [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]]
+            read_liberty {*}$corner_option [lindex $views_found 0]
+        }
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
+        read_liberty {*}$corner_option $views/$macro.lib
+    }
 }
 
 # repair uses the cells that synthesis may use, and scan flops come only from the scan stage
@@ -38,7 +53,12 @@ if {[file extension $stage_in] eq ".v"} {
     read_db $stage_in
 }
 
+# behind a clock tree the port delays count from the mean clock arrival at the registers
+set clock_tree_built [expr {[info exists ::env(FLOW_TREE_BUILT)] && $::env(FLOW_TREE_BUILT)}]
 read_sdc $::env(FLOW_SDC)
+if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 
 # flows that were given tool settings pick them up here

@@ -23,10 +23,32 @@ proc west_first {pair patterns} {
     error "exactly one of [$first getName] and [$second getName] must match $patterns"
 }
 
-proc on_grid {x y} {
-    set site 0.054
-    set row 0.27
-    list [expr {round($x / $site) * $site}] [expr {round($y / $row) * $row}]
+# Origin of a register file by the core edge: y on 2.16 um (eight rows, 45 M4 tracks) puts its M4
+# pins on tracks, and x puts the pin column on an M3 track. The pins are 24 nm squares 24 nm from
+# the ends of the macro's supply bars, and a via that the router drops beside a pin rather than on
+# it breaks the spacing to the bar. The origin moves away from the core edge, by less than a track.
+proc on_grid {inst orient x y} {
+    set master [$inst getMaster]
+    set pin_x ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set box [$mterm getBBox]
+            set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            break
+        }
+    }
+    if {$pin_x eq ""} {
+        error "[$master getName] has no signal pin"
+    }
+    if {$orient eq "MY"} {
+        set pin_x [expr {[ord::dbu_to_microns [$master getWidth]] - $pin_x}]
+    }
+    set track_offset 0.009
+    set track_pitch 0.036
+    set tracks [expr {($x + $pin_x - $track_offset) / $track_pitch}]
+    set tracks [expr {$orient eq "MY" ? ceil($tracks - 1e-6) : floor($tracks + 1e-6)}]
+    set pitch 2.16
+    list [expr {$track_offset + $tracks * $track_pitch - $pin_x}] [expr {round($y / $pitch) * $pitch}]
 }
 
 proc matches_any {name patterns} {
@@ -42,11 +64,14 @@ proc port_names {ports} {
     lsort [lmap port $ports {get_full_name $port}]
 }
 
-# area in um2 of standard cells (taps and fill included) or of macros
+# area in um2 of standard cells (taps included, fill left out) or of macros
 proc design_area {kind} {
     set area 0
     foreach inst [$::block getInsts] {
         set master [$inst getMaster]
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
         if {[$master isBlock] == ($kind eq "macro")} {
             set area [expr {$area + [$master getWidth] * [$master getHeight]}]
         }
@@ -75,9 +100,12 @@ proc report_floorplan {file} {
     close $out
 }
 
-proc report_stage {name} {
+# parasitics: placement or global_routing for an estimate, extracted for what the session holds
+proc report_stage {name {parasitics placement}} {
     set out $::env(FLOW_REPORTS)/$name
-    estimate_parasitics -placement
+    if {$parasitics ne "extracted"} {
+        estimate_parasitics -$parasitics
+    }
     report_worst_slack -max -digits 1 > $out.wns
     report_tns -digits 1 >> $out.wns
     report_worst_slack -min -digits 1 >> $out.wns
@@ -123,13 +151,19 @@ proc check_constraints {{name check_setup}} {
 
 proc write_summary {file} {
     set cells 0
+    set slvt 0
     foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {![[$inst getMaster] isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
             incr cells
+            if {[string match *_ASAP7_75t_SL $master]} {
+                incr slvt
+            }
         }
     }
     set out [open $file w]
     puts $out [format "cells %d" $cells]
+    puts $out [format "slvt %.1f%%" [expr {100.0 * $slvt / $cells}]]
     puts $out [format "utilization %.1f%%" [expr {100 * ([design_area std] + [design_area macro]) / [core_area]}]]
     puts $out [format "wns %.1f ps" [worst_slack -max]]
     puts $out [format "tns %.1f ps" [total_negative_slack -max]]
@@ -173,4 +207,13 @@ proc check_macros {} {
     if {[llength $faults]} {
         error "illegal macros: [join $faults {; }]"
     }
+}
+
+# the markers that the router's checker leaves in a report
+proc router_markers {file} {
+    detailed_route -check_only -output_drc $file -verbose 0
+    set in [open $file]
+    set count [regexp -all -line {^violation type:} [read $in]]
+    close $in
+    return $count
 }

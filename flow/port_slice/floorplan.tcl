@@ -30,9 +30,9 @@ set middle [expr {$die_height / 2.0}]
 
 # the two pin fields are staggered so that their wires do not meet at one height in the logic
 place_macro -macro_name [[lindex $buffers 0] getName] -orientation MY -exact \
-    -location [on_grid $core_margin [expr {$middle + $buffer_offset / 2.0 - $buffer_height / 2.0}]]
+    -location [on_grid [lindex $buffers 0] MY $core_margin [expr {$middle + $buffer_offset / 2.0 - $buffer_height / 2.0}]]
 place_macro -macro_name [[lindex $buffers 1] getName] -orientation R0 -exact \
-    -location [on_grid [expr {$core_right - $buffer_width}] [expr {$middle - $buffer_offset / 2.0 - $buffer_height / 2.0}]]
+    -location [on_grid [lindex $buffers 1] R0 [expr {$core_right - $buffer_width}] [expr {$middle - $buffer_offset / 2.0 - $buffer_height / 2.0}]]
 
 # transaction tables in the outer band, clear of the axi pins
 set tables [west_first [instances_of fakeregfile_32x46 2] $west_macros]
@@ -40,14 +40,31 @@ set table_height [ord::dbu_to_microns [[[lindex $tables 0] getMaster] getHeight]
 set table_width [ord::dbu_to_microns [[[lindex $tables 0] getMaster] getWidth]]
 set table_bottom [expr {$core_top - $ott_clearance - $table_height}]
 place_macro -macro_name [[lindex $tables 0] getName] -orientation MY -exact \
-    -location [on_grid $core_margin $table_bottom]
+    -location [on_grid [lindex $tables 0] MY $core_margin $table_bottom]
 place_macro -macro_name [[lindex $tables 1] getName] -orientation R0 -exact \
-    -location [on_grid [expr {$core_right - $table_width}] $table_bottom]
+    -location [on_grid [lindex $tables 1] R0 [expr {$core_right - $table_width}] $table_bottom]
 
 foreach macro [concat $buffers $tables] {
     $macro setPlacementStatus FIRM
 }
 check_macros
+
+# The register files leave M4 free for 0.1 um along their pin edge. A via that the router puts
+# there, beside a pin, comes too close to the ends of the supply bars, so M5 is closed over that
+# strip and the pins are reached on M4 from outside or by a via on the pin itself.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach macro [concat $buffers $tables] {
+    set box [$macro getBBox]
+    set strip [ord::microns_to_dbu $pin_strip_width]
+    set pin [ord::microns_to_dbu $pin_depth]
+    if {[$macro getOrient] eq "MY"} {
+        odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $strip}] [$box yMin] \
+            [expr {[$box xMax] - $pin}] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block $m5 [expr {[$box xMin] + $pin}] [$box yMin] \
+            [expr {[$box xMin] + $strip}] [$box yMax]
+    }
+}
 
 # halos, taps and end caps
 tapcell -distance $tap_distance \

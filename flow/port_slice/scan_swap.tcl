@@ -43,5 +43,34 @@ if {$left != [llength $skipped]} {
     error "scan: flops without a scan twin remain"
 }
 
+# Clock gates that synthesis inferred come with their test enable tied low, which would stop the
+# clock of their registers during shift. Each joins scan_en, as the gates of the RTL do.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    set driver ""
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getMaster]
+            }
+        }
+    }
+    if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
+        error "scan: [$inst getName]/SE is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], neither scan_en nor a tie"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr opened
+}
+puts "scan: $opened inferred clock gates opened by scan_en"
+
 global_connect
 write_db $::env(FLOW_OUT)
