@@ -206,9 +206,23 @@ checkpoint          script                content
                                           legal placement, reports
 =================== ===================== ===============================================
 
+=================== ===================== ===============================================
+checkpoint          script                content
+=================== ===================== ===============================================
+7_cts.odb           ``cts.tcl``           clock tree, slice clock alignment, repair of
+                                          slew, setup at SS and hold at SS and FF
+8_global_route.odb  ``global_route.tcl``  global routes, repair on their parasitics
+9_route.odb         ``route.tcl``         detailed routes, antenna check and repair
+artery_xbar.final.* ``finish.tcl``        fill, router check, DEF, netlist, extraction
+artery_xbar.gds     ``gds.py``            the kit's cells and each slice's GDS merged
+=================== ===================== ===============================================
+
 The make targets are ``abstract`` (the slice's LEF and its Liberty at SS, TT and
-FF), ``top-floorplan``, ``top-place`` and ``top-picture``. A stage runs again
-only when the content of its inputs changes.
+FF), ``top-floorplan``, ``top-place``, ``top-picture``, ``top-cts``,
+``top-global-route``, ``top-route``, ``top-final`` and ``top-gds``. A stage runs
+again only when the content of its inputs changes. ``ABSTRACT_SOURCE`` names
+the slice database that the abstract is written from (the routed slice by
+default), and ``TOP_SLICE_GDS`` the slice GDS of the merge.
 
 The slice abstract is written from the partition's database (placed now, routed
 later). The LEF blocks M1 to M5 over the whole slice and keeps the pins on their
@@ -247,3 +261,86 @@ port's request queue (+96.3 ps, 19 cells deep with wire delays of 2 ps at most).
 The link ready round trip of the outer slices and the AXI outputs follow at
 about +104 ps. No routing, clock tree or power analysis has been run at
 this level yet.
+
+Clock tree
+----------
+
+The fabric clock enters on the west edge and drives the top's registers, the
+clock gates of the queues and the eight slice clock pins. The tree builder
+reads each slice's insertion delay from its timing view and reaches the
+slice's clock pin that much earlier than the top's registers. It balances by
+``max_clock_tree_path``, which in the routed slice belongs to the register
+files (308 ps at SS, against 213 ps for ``min_clock_tree_path``, the slice's
+earliest flops). Left so, the slice flops run about 150 ps ahead of the
+top's registers and every link bit into the top misses hold.
+
+After the tree the clock stage therefore puts buffers (``BUFx2``, LVT) ahead of
+each slice's clock pin, one at a time, until the pin's arrival plus
+``min_clock_tree_path`` at the tree's sink slew lies within 25 ps before the
+mean arrival at the top's registers at SS. The lead exists because the
+slices' AXI inputs come from ports timed at that mean with a minimum delay of
+0, and their hold at the slice pin is measured against the slice's longer,
+late-derated clock path. The report ``cts.slices`` lists the mean and each
+slice pin at SS and FF.
+
+The constraints are read again once the tree stands, so that the port delays
+count from the mean arrival. Repair then fixes slew and load (ports under case
+analysis included, which gives ``scan_en`` and ``test_mode`` their buffer
+trees), setup at SS with the 80 ps reserve, and hold at SS and FF with 10 ps
+in hand. The stage stops if a net of the ``scan_en`` tree drives more than
+100 loads.
+
+The scan chains need no stage of their own for hold. In the functional
+constraints ``scan_en`` is 0, but the timer still checks hold at every scan
+flop's SI pin, so the chains are repaired with the rest.
+
+Routing
+-------
+
+Signals route on M2 to M7 and reach the cells' M1 pins by vias inside them;
+M8 and M9 carry only the grid. Global routing uses an adjustment of 0.25 on
+every signal layer and is judged first: the stage repairs setup and hold on
+the global routes and routes the touched nets again. Detailed routing runs up
+to 64 rounds. ASAP7 has no antenna rules, so the antenna check finds nothing
+and the repair that follows a fault has not run at this level. The final
+stage places decaps and fillers, runs the router's checker and the wiring
+check, and stops on any marker or fault before it writes the DEF and the
+netlist.
+
+GDS
+---
+
+The GDS is the routed DEF with the kit's drawn cells and each slice's own GDS.
+A slice's vias can share a name with the top's and differ in size, so those
+cells of the slice are renamed before it is read, and the kit's cells are read
+last so that each stands once. The register files inside the slices have no
+drawn view and stay empty cells.
+
+Results after routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Slices by the views written from the routed slice; extracted parasitics.
+Figures at the top rest on the slice's abstract, so they are estimates, and
+the slice's own paths are not in them.
+
+==================================== ==================================
+figure                               value
+==================================== ==================================
+cells (taps and fill excluded)       46,627 (34,117 placed)
+SLVT share                           7.4 %
+mean clock arrival, top registers    587.7 ps (SS)
+router markers, wiring faults        0, 0
+flow WNS / TNS (SS)                  -9.7 ps / -42.1 ps
+flow worst hold                      -10.2 ps
+sign-off setup, func SS              -9.3 ps, 6 of 17,929 endpoints
+sign-off hold, func SS / FF          -6.5 ps / -1.5 ps
+sign-off removal, shift SS           -49.6 ps at the fabric reset synchronizer
+==================================== ==================================
+
+Every setup and hold miss at the ports ends at a slice's AXI ready or valid
+input (``s_axi_rready``, ``m_axi_rvalid``, ``s_axi_wvalid``). The slice's view
+asks up to 180 ps of hold there, and the setup and hold window that its model
+leaves for a port at 425 ps is narrower than the top's clock tree spreads
+under the 5 % derates. The removal miss in shift comes from ``rst_n`` at a
+minimum delay of 0 into the clear pins of the fabric reset synchronizer,
+which the shift constraints still time.

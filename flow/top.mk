@@ -1,10 +1,10 @@
-ABSTRACT := $(SLICE)/abstract
-ABSTRACT_SOURCE ?= $(SLICE)/6_place.odb
+TOP := $(BUILD)/artery_xbar
+ABSTRACT := $(TOP)/abstract
+ABSTRACT_SOURCE ?= $(SLICE)/port_slice.final.odb
 ABSTRACT_CORNERS := ss tt ff
 ABSTRACT_LEF := $(ABSTRACT)/port_slice.lef
 ABSTRACT_LIBS := $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/port_slice_$(corner).lib)
 
-TOP := $(BUILD)/artery_xbar
 TOP_NETLIST := $(TOP_SYNTH)/artery_xbar.v
 TOP_DEF := $(TOP)/artery_xbar.placed.def
 TOP_PLACED := $(TOP)/artery_xbar.placed.v
@@ -41,13 +41,13 @@ $(ABSTRACT)/port_slice_%.lib: $(ABSTRACT)/keys/liberty
 
 # top stages, each from the database of the one before
 TOP_ENV = FLOW_ROOT=$(ROOT) FLOW_DESIGN=artery_xbar FLOW_THREADS=$(TOOL_THREADS) FLOW_VTS="$(PNR_VTS)" \
-	FLOW_SDC=$(ROOT)/$(TOP_SDC) FLOW_BLOCK_LEF=$(ABSTRACT_LEF) FLOW_BLOCK_LIB=$(ABSTRACT)/port_slice_ss.lib \
+	FLOW_SDC=$(ROOT)/$(TOP_SDC) FLOW_BLOCK_LEF=$(ABSTRACT_LEF) FLOW_BLOCK_VIEWS=$(ABSTRACT) \
 	FLOW_REPORTS=$(TOP)/reports FLOW_DEF=$(TOP_DEF) FLOW_NETLIST=$(TOP_PLACED) FLOW_HOOK=$(FLOW_HOOK)
 
 define top_stage
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	@echo "layout: artery_xbar $(1)"
-	@$(TOP_ENV) FLOW_IN=$(2) FLOW_OUT=$@ $(call pnr_stage,flow/artery_xbar/$(1).tcl,$(TOP)/logs/$(1).log)
+	@$(TOP_ENV) FLOW_IN=$(2) FLOW_OUT=$@ $(3) $(call pnr_stage,flow/artery_xbar/$(1).tcl,$(TOP)/logs/$(1).log)
 endef
 
 $(TOP)/keys/floorplan: FORCE $(BUILD)/flow/artery_xbar/keys/synth $(TOP_NETLIST) $(ABSTRACT)/keys/lef $(ABSTRACT)/keys/liberty \
@@ -89,3 +89,65 @@ $(TOP)/artery_xbar.placed.png: $(TOP_DEF) flow/artery_xbar/picture.tcl
 	cd $(TOP) && QT_QPA_PLATFORM=offscreen FLOW_VTS="$(PNR_VTS)" FLOW_BLOCK_LEF=$(ABSTRACT_LEF) FLOW_DEF=$(TOP_DEF) \
 		FLOW_IMAGE=$@ openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) $(ROOT)/flow/artery_xbar/picture.tcl \
 		> $(TOP)/logs/picture.log 2>&1
+
+# clock tree, routing and the final views of the top. From the tree on, the fast corner is loaded
+# too, and port delays count from the mean clock arrival of the built tree.
+TOP_BACKEND_ENV = FLOW_CORNERS="SS FF" FLOW_TREE_BUILT=1
+TOP_FINAL_ODB := $(TOP)/artery_xbar.final.odb
+TOP_FINAL_DEF := $(TOP)/artery_xbar.final.def
+TOP_FINAL_NETLIST := $(TOP)/artery_xbar.final.v
+TOP_GDS := $(TOP)/artery_xbar.gds
+TOP_SLICE_GDS ?= $(SLICE_GDS)
+
+.PHONY: top-cts top-global-route top-route top-final top-gds
+
+top-cts: $(TOP)/7_cts.odb
+top-global-route: $(TOP)/8_global_route.odb
+top-route: $(TOP)/9_route.odb
+top-final: $(TOP_FINAL_ODB)
+top-gds: $(TOP_GDS)
+
+# one line of the top's runs.txt: time, stage, then the stage's summary
+define top_record
+	@{ date -u +%FT%TZ | tr '\n' ' '; echo -n "$(1) "; tr '\n' ' ' < $(TOP)/reports/$(1).summary; echo; } >> $(TOP)/runs.txt
+endef
+
+$(TOP)/keys/cts: FORCE $(TOP)/keys/place flow/artery_xbar/cts.tcl $(TOP_SCRIPTS) $(ABSTRACT)/port_slice_ff.lib
+	$(update_key)
+$(TOP)/7_cts.odb: $(TOP)/keys/cts | $(TOP)/6_place.odb
+	$(call top_stage,cts,$(TOP)/6_place.odb,FLOW_CORNERS="SS FF")
+	$(call top_record,cts)
+
+$(TOP)/keys/global_route: FORCE $(TOP)/keys/cts flow/artery_xbar/global_route.tcl $(TOP_SCRIPTS)
+	$(update_key)
+$(TOP)/8_global_route.odb: $(TOP)/keys/global_route | $(TOP)/7_cts.odb
+	$(call top_stage,global_route,$(TOP)/7_cts.odb,$(TOP_BACKEND_ENV))
+	$(call top_record,global_route)
+
+$(TOP)/keys/route: FORCE $(TOP)/keys/global_route flow/artery_xbar/route.tcl $(TOP_SCRIPTS)
+	$(update_key)
+$(TOP)/9_route.odb: $(TOP)/keys/route | $(TOP)/8_global_route.odb
+	$(call top_stage,route,$(TOP)/8_global_route.odb,$(TOP_BACKEND_ENV))
+	$(call top_record,route)
+
+$(TOP)/keys/final: FORCE $(TOP)/keys/route flow/artery_xbar/finish.tcl $(TOP_SCRIPTS)
+	$(update_key)
+$(TOP_FINAL_ODB): $(TOP)/keys/final | $(TOP)/9_route.odb
+	$(call top_stage,finish,$(TOP)/9_route.odb,$(TOP_BACKEND_ENV) FLOW_DEF=$(TOP_FINAL_DEF) FLOW_NETLIST=$(TOP_FINAL_NETLIST))
+	$(call top_record,final)
+
+$(TOP_FINAL_DEF) $(TOP_FINAL_NETLIST): $(TOP_FINAL_ODB)
+
+# GDS: the routed DEF with the kit's drawn cells and each slice's own GDS
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(ABSTRACT_LEF)
+
+$(TOP_GDS): $(TOP_FINAL_DEF) $(TOP_SLICE_GDS) flow/artery_xbar/gds.py
+	@echo "gds: artery_xbar"
+	@mkdir -p $(TOP)/scratch
+	@klayout -zz -r flow/artery_xbar/gds.py -rd design=$(TOP_FINAL_DEF) -rd top=artery_xbar \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd cells="$(SLICE_CELL_GDS)" \
+		-rd blocks="$(TOP_SLICE_GDS)" -rd allow_empty='fakeregfile_.*' -rd scratch=$(TOP)/scratch \
+		-rd out=$(TOP)/artery_xbar.partial.gds > $(TOP)/logs/gds.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/gds.log; exit 1; }
+	@mv $(TOP)/artery_xbar.partial.gds $@

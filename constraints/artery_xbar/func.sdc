@@ -59,15 +59,28 @@ set_input_delay {*}$fabric -min 0 [get_ports scan_in*]
 set_output_delay {*}$fabric -max 200 [get_ports scan_out*]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out*]
 
-# resets, timed only as far as the exceptions below let them
-set_input_delay {*}$fabric 0 [get_ports rst_n]
-set_input_delay {*}$register_bus 0 [get_ports presetn]
+# Resets, timed only as far as the exceptions below let them. Their delays name the clock alone,
+# without the reference register of the other ports: the bounds below ignore clock latency, and a
+# reference pin would still add the tree's latency to every reset path.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 
 # rst_n and presetn assert asynchronously and only reach the clear pins of the reset synchronizers,
 # whose release is retimed in their own domain. Their wires are still bounded to one fabric period.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # removal of an asynchronous assertion is not a timed event, the synchronizers handle the release
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# PREADY is gated with the synchronized presetn. Its fall on assertion is asynchronous, and the
+# release edge cannot pass, because pready_q is still held at zero by the registered reset.
+set_false_path -from [get_ports presetn] -to [get_ports apb_pready]
+
+# The slices gate their AXI valid and ready outputs with their rst_n pin in the same way. The
+# release edge cannot pass, because the registers behind the gates are held at zero by the
+# slice's registered reset for a cycle after rst_n rises.
+set gated_axi [get_ports {p*_s_axi_awready p*_s_axi_wready p*_s_axi_bvalid p*_s_axi_arready p*_s_axi_rvalid
+    p*_m_axi_awvalid p*_m_axi_wvalid p*_m_axi_bready p*_m_axi_arvalid p*_m_axi_rready}]
+set_false_path -through [get_pins u_slice*/rst_n] -to $gated_axi
 
 # The apb handshake holds address, data and request steady until the acknowledge has come back
 # through a synchronizer, so a crossing path only has to arrive within one fabric period.

@@ -62,7 +62,8 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set_extraction_rules_file $platform/rcx_patterns.rules
+    extract_parasitics -for_timing
 } else {
     estimate_parasitics -placement
 }

@@ -110,3 +110,98 @@ proc group_area {group} {
     }
     expr {$area / double([$::block getDbUnitsPerMicron]) ** 2}
 }
+
+# buffers of the scan enable tree, its depth and its widest fanout, from the port down
+proc scan_enable_tree {} {
+    set level [list [[$::block findBTerm scan_en] getNet]]
+    set buffers 0
+    set depth 0
+    set widest 0
+    while {[llength $level] > 0} {
+        incr depth
+        set next {}
+        foreach net $level {
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                incr loads
+                set inst [$iterm getInst]
+                if {[string match {BUF*} [[$inst getMaster] getName]]} {
+                    incr buffers
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set widest [expr {max($widest, $loads)}]
+        }
+        set level $next
+    }
+    list $buffers $depth $widest
+}
+
+# rising clock arrival at a pin, midway between early and late, in ps
+proc clock_pin_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 2 [get_pins $pin]]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clk arrival at $pin: $text"
+    }
+    expr {($early + $late) / 2}
+}
+
+# insertion delay of a block's earliest registers from its timing view: the rising table of
+# min_clock_tree_path on its clock pin, at the given slew
+proc view_insertion {file slew} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set at [string first "timing_type : min_clock_tree_path;" $text]
+    if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)[^(]*values\("([^"]*)"} $text -> template values]} {
+        error "$file has no min_clock_tree_path table"
+    }
+    set at [string first "lu_table_template($template)" $text]
+    if {$at < 0 || ![regexp -start $at {index_1\("([^"]*)"} $text -> index]} {
+        error "$file has no template $template"
+    }
+    set slews [split $index ,]
+    set delays [split $values ,]
+    for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
+    set x0 [lindex $slews [expr {$i - 1}]]
+    set x1 [lindex $slews $i]
+    set y0 [lindex $delays [expr {$i - 1}]]
+    set y1 [lindex $delays $i]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+# buffers ahead of each slice's clock pin until its earliest registers come no earlier than the
+# given lead before the top's mean
+proc align_slice_clocks {view buffer lead} {
+    set insertion [view_insertion $view $::clock_max_slew]
+    set mean [mean_clock_arrival clk ss]
+    set added {}
+    foreach slice [instances_of port_slice 8] {
+        set pin [$slice getName]/clk
+        set count 0
+        while {[clock_pin_arrival $pin ss] + $insertion < $mean - $lead} {
+            set cell [insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
+                -buffer_name [$slice getName]_clock -net_name [$slice getName]_clock]
+            set inst [$::block findInst [get_full_name $cell]]
+            lassign [$inst getLocation] x y
+            foreach region [$::block getRegions] {
+                foreach box [$region getBoundaries] {
+                    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                        [$::block findGroup [$region getName]] addInst $inst
+                    }
+                }
+            }
+            estimate_parasitics -placement
+            incr count
+        }
+        lappend added $count
+    }
+    return $added
+}

@@ -25,6 +25,9 @@ set strap_width 1.6
 set strap_spacing 1.0
 set strap_pitch 10.8
 set rail_cut_pitch 0.114
+# The slice is 14.25 strap pitches tall. At a quarter pitch the last M8 pair lay on the slice's
+# spine edge and met the first row's rail stacks, so the straps start half a pitch in.
+set slice_strap_offset 5.4
 set block_cut_pitch 0.114
 
 # scan
@@ -37,3 +40,41 @@ set scan_column_width 5.4
 set place_density 0.6
 set setup_margin 80
 set routing_layers M2-M7
+
+# clock tree: trunk wires on M5 to M7 above the spine's cell wiring, estimated at M5's resistance
+set clock_layers M4-M7
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_max_skew 25
+set clock_max_slew 45
+set slice_clock_buffer BUFx2_ASAP7_75t_L
+
+# The slices' earliest registers are clocked this much ahead of the top's mean. Their AXI inputs
+# come from ports timed at the mean with a minimum delay of 0, and must hold against the slice's
+# longer, late-derated clock path.
+set slice_clock_lead 25
+
+# scan_en must reach the scan flops through a buffer tree: more loads on one net than this mean
+# the tree is missing
+set scan_enable_fanout 100
+
+# hold repair at both corners, with the same reserve as the slice
+set hold_margin 10
+
+# global routing
+set routing_adjustment 0.25
+set congestion_iterations 60
+set route_setup_margin 10
+set route_iterations 64
+
+# fill: decaps where they fit, plain fillers in the rest, each in the threshold voltage of its
+# neighbours because the implant layers must run on unbroken
+set fill_cells {}
+foreach tag {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}

@@ -1,0 +1,35 @@
+source $::env(FLOW_ROOT)/flow/artery_xbar/load.tcl
+source $::env(FLOW_ROOT)/flow/common/procs.tcl
+source $::env(FLOW_ROOT)/flow/artery_xbar/settings.tcl
+source $::env(FLOW_ROOT)/flow/artery_xbar/procs.tcl
+
+suppress_message STA 3793
+
+# signals on M2 to M7 and cell pins reached on M1, the supply on M8 and M9
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+set_wire_rc -clock -layer $clock_wire_layer
+
+global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $::env(FLOW_REPORTS)/global_route.congestion.rpt
+report_stage global_route_initial global_routing
+
+# Repair on the global routes, and the touched nets routed again. repair_design here also sharpens
+# nets over the slices against crosstalk (about 4,400 buffers), but without it the routed
+# test_mode net to the slices broke the slew limit by up to 414 ps.
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin -skip_last_gasp
+puts "global route: [join_groups] new cells in the west and centre groups"
+detailed_placement
+global_route -end_incremental
+
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+report_stage global_route global_routing
+write_summary $::env(FLOW_REPORTS)/global_route.summary
+write_db $::env(FLOW_OUT)
+write_guides [file rootname $::env(FLOW_OUT)].guide
