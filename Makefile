@@ -8,7 +8,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include tb/tb.mk
--include model/model.mk
+include model/model.mk
+include scripts/scan_shift.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
