@@ -58,7 +58,8 @@ for step_name in $steps; do
     early_slice)
       step "$step_name" make early-slice ;;
     early_top)
-      step "$step_name" make early-top ;;
+      # CI routes no partition, so the top's constraints are judged against the placed one's views
+      step "$step_name" make early-top ABSTRACT_SOURCE="$PWD/build/port_slice/6_place.odb" ;;
     floorplan)
       step "$step_name" make check-floorplan ;;
     *)

@@ -3,12 +3,14 @@ design = "designs/artery_xbar.json"
 
 [files]
 synth = "build/flow/artery_xbar/synth/artery_xbar.v"
-def = "build/artery_xbar/artery_xbar.placed.def"
+def = "build/artery_xbar/artery_xbar.final.def"
+gds = "build/artery_xbar/artery_xbar.gds"
 
 [[macro]]
 name = "port_slice"
-lef = "build/port_slice/abstract/port_slice.lef"
-lib = { slow = "build/port_slice/abstract/port_slice_ss.lib", typical = "build/port_slice/abstract/port_slice_tt.lib", fast = "build/port_slice/abstract/port_slice_ff.lib" }
+lef = "build/artery_xbar/abstract/port_slice.lef"
+gds = "build/port_slice/port_slice.gds"
+lib = { slow = "build/artery_xbar/abstract/port_slice_ss.lib", typical = "build/artery_xbar/abstract/port_slice_tt.lib", fast = "build/artery_xbar/abstract/port_slice_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
