@@ -93,3 +93,8 @@ load_ff = 10
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hmastlock", "ahb_htrans[0]", "apb_pstrb", "apb_pprot"]
+reason = "the bridge makes every AHB-Lite beat a transfer of its own, so burst type, lock and NONSEQ against SEQ change nothing; APB registers are written whole and take no protection"

@@ -111,3 +111,13 @@ load_ff = 10
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wlast"]
+reason = "the slice counts W beats from AWLEN, which AXI4 allows a subordinate to do; WLAST carries nothing more"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer or test logic of its own; the pin keeps one scan interface for every level"
