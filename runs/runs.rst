@@ -4,7 +4,9 @@ Runs
 One row per run that reached a checkpoint. Slack is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty; at placement the
 clocks are ideal and the parasitics are estimated from placement. Overflow is
-the global placer's final density overflow. Area is the standard-cell area
+the global placer's final density overflow at placement and the global
+router's at routing; DRC counts the router's markers after routing and the
+sign-off deck's violations where sign-off ran. Area is the standard-cell area
 without macros.
 
 .. list-table::
@@ -100,3 +102,43 @@ without macros.
      - not run
      - 36,316
      - :doc:`top_placement`
+   * - s5
+     - port_slice
+     - sign-off, routed
+     - -81.5
+     - n/a
+     - +8.6
+     - 0
+     - 0
+     - 44,121
+     - :doc:`slice_signoff_first_run`
+   * - s6
+     - port_slice
+     - sign-off, routed
+     - +56.9
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 38,047
+     - :doc:`slice_signoff_second_run`
+   * - s7
+     - port_slice
+     - routed, 8 regions
+     - +7.7
+     - 0
+     - -0.8
+     - 0
+     - not run
+     - 36,140
+     - flow reading only
+   * - t14
+     - artery_xbar
+     - routed
+     - -9.7
+     - -42.1
+     - -10.2
+     - 0
+     - not run
+     - 46,627
+     - :doc:`top_slice_clock_alignment`
