@@ -37,7 +37,7 @@ specification after the link and allocator changes of rows R21 to R24.
      - serious
      - A write part leaves the source only with all its beats in the outbound
        buffer.
-     - bench ``test=stress``
+     - bench scoreboard in every run: no m_axi AW before all W beats of its part were taken at s_axi
    * - R4
      - With a full-rate read from A, B's own requests never reached the link.
      - serious
@@ -70,7 +70,7 @@ specification after the link and allocator changes of rows R21 to R24.
      - The throughput figure depended on an unstated subordinate latency.
      - moderate
      - The specification states 16 cycles, and the workload uses it.
-     - bench ``test=workload``
+     - bench ``test=workload`` (16-cycle read latency)
    * - R10
      - A read error on the last beat could not be carried once RP had left.
      - serious
@@ -86,7 +86,8 @@ specification after the link and allocator changes of rows R21 to R24.
      - serious
      - 80 ps of setup slack kept at SS on the allocator endpoints; the field
        sits on the clk side.
-     - own timing check at placement
+     - allocator endpoints in the top's placement report, +126.4 ps (run t13); the
+       project's own check script is listed open
    * - R13
      - The first AHB-Lite transfer after a fabric reset was lost.
      - moderate
@@ -123,7 +124,8 @@ specification after the link and allocator changes of rows R21 to R24.
      - moderate
      - Run-time macro views without internal power; sign-off adds 1.5 mW and
        0.6 mW.
-     - sign-off power
+     - the flow's run-time views; sign-off still reads the kit's view, listed
+       open
    * - R20
      - REGIONS would have been tuned on the synthesized count, not the placed one.
      - minor
@@ -166,7 +168,7 @@ specification after the link and allocator changes of rows R21 to R24.
      - moderate
      - Sign-off charges each slice instance with its own run's power; the
        project's IR check fails if a slice draws none.
-     - sign-off ir at the top
+     - sign-off configuration; the top's IR run is listed open
    * - R26
      - A full-rate read stream through B's outbound buffer took every write
        slot, and B's own write never entered.
@@ -191,13 +193,15 @@ specification after the link and allocator changes of rows R21 to R24.
        WVALID before AWREADY hung output D's write credits.
      - serious
      - WVALID never waits for AWREADY; AWVALID rises no later than WVALID.
-     - bench subordinate that waits for WVALID
+     - bench subordinate that holds AWREADY until WVALID, in ``test=random`` and
+       ``test=stress``
    * - N3
      - A 256-beat read followed by four 16-beat reads to a slow target filled
        the inbound response region between the long read's parts.
      - moderate
      - The parts of a split read take their reservations one after the other.
-     - bench ``test=stress``
+     - bench ``test=errors`` (a 256-beat read, then four 16-beat reads to a slow
+       target)
    * - N4
      - Reads and writes at once between one pair take 10 cycles per burst.
      - moderate
@@ -224,12 +228,12 @@ specification after the link and allocator changes of rows R21 to R24.
      - The latency table did not hold with RA sent or a source marker.
      - moderate
      - The table states its conditions and the extra cycle of each.
-     - bench ``test=workload``
+     - bench ``test=latency``
    * - N9
      - AXI valid and ready stayed high for two edges after ``rst_n`` asserted.
      - moderate
      - Each is gated by the slice's ``rst_n`` pin.
-     - bench ``test=resets``
+     - bench monitor in every run, and ``test=resets``
    * - N10
      - An APB access in the first cycles after ``presetn`` had no defined
        outcome.
@@ -242,19 +246,20 @@ specification after the link and allocator changes of rows R21 to R24.
        add to 4.8% drop.
      - moderate
      - Floorplan section and derivation; 1% in the slice and 2% at the top.
-     - floorplan check; sign-off ir
+     - floorplan check; sign-off ir of the partition (0.67%); the top's IR run
+       is listed open
    * - N12
      - The ECO's class, history and pointer rules were open.
      - moderate
      - Specified in the plan: request class, eight history bits, the pointer
        stays on an urgent win.
-     - ECO revision
+     - not built yet: the ECO revision is listed open
    * - N13
      - The reset synchronizer needs an asynchronous clear, which no scan cell
        has.
      - minor
      - Reset synchronizers are left out of scan and bypassed by ``test_mode``.
-     - scan shift simulation
+     - floorplan check (no chain ends on a synchronizer); scan shift simulation
    * - M1
      - Model check: with the packer's state updated only when the link takes a
        phase, three 1-beat writes A to B at X, X+8 and X+8 sent the third with
