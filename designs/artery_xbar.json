@@ -98,6 +98,7 @@
  "spec": "doc/interface.rst",
  "model": "tb/artery_ref.sv",
  "macros": [
+  "port_slice",
   "fakeregfile_128x64",
   "fakeregfile_32x46"
  ],

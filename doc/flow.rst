@@ -392,22 +392,24 @@ macro power, so they are estimates.
 ================================== =================
 figure                             value
 ================================== =================
-cells after routing (taps, fill    38,047
+cells after routing (taps, fill    36,140
 excluded)
-utilization                        66.2 %
-SLVT share of cells                8.2 %
-setup slack, slow corner           +56.9 ps
-hold slack, fast corner            +7.9 ps
-clock latency (mean, slow corner)  278 ps
-clock skew / port register skew    23.6 ps / 11.5 ps
-worst clock pin slew, typical      30.4 ps
+utilization                        63.4 %
+SLVT share of cells                5.5 %
+setup slack, slow corner           +50.6 ps
+hold slack, fast corner            +8.8 ps
+clock latency (mean, slow corner)  306 ps
+clock skew / port register skew    23.1 ps / 12.3 ps
+worst clock pin slew, typical      31.1 ps
 router markers                     0
-signal wire length                 246,170 um
-power (workload, typical)          34.7 mW
+signal wire length                 243,291 um
+power (workload, typical)          34.6 mW
 static drop                        0.67 %
 ================================== =================
 
-The worst setup path in the flow's own reading is the link loop from
-``li_phase`` to ``li_ready``, which is also the worst hold path (+3.7 ps in the
-flow, at the fast corner), because its input and output delays both count
-from the mean clock arrival. Hold repair stops there to keep its setup.
+These are for eight regions (28,200 synthesized cells). The worst setup path in the flow's own
+reading is the link loop from ``li_phase`` to ``li_ready`` (+7.7 ps), which is
+also its worst hold path (-0.8 ps at the fast corner), because its input and
+output delays both count from the mean clock arrival and the flow's timer
+charges the variation of the whole clock latency to them. Hold repair stops
+there to keep its setup. Sign-off reads both well inside their limits.
