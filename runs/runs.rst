@@ -124,14 +124,14 @@ without macros.
      - :doc:`slice_signoff_second_run`
    * - s7
      - port_slice
-     - routed, 8 regions
-     - +7.7
+     - sign-off, routed, 8 regions
+     - +50.6
      - 0
-     - -0.8
+     - +8.8
      - 0
-     - not run
+     - 0
      - 36,140
-     - flow reading only
+     - :doc:`slice_signoff_second_run`
    * - t14
      - artery_xbar
      - routed

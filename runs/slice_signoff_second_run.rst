@@ -35,5 +35,12 @@ under ``[[allow]]`` with these reasons. The register files' power is the
 kit's view, which charges each clock edge; the run-time views without
 internal power are used by the flow but not yet named to sign-off, so the
 power and IR figures are higher than the specification's assumption of
-1.5 mW and 0.6 mW a macro. A run at 8 regions was started and had not ended
-when this record was written.
+1.5 mW and 0.6 mW a macro. The same checks on the layout rebuilt at 8 regions (run s7) passed alike but
+for structure: setup +50.6 ps at SS, hold +8.8 ps at FF, clock skew 23.1 ps,
+port registers 12.3 ps, no DRC violation, LVS clean, 0.67% IR drop, 36,140
+placed cells. The flow's own timer read +7.7 ps of setup and -0.8 ps of hold
+on the same layout, on ``li_phase`` to ``li_ready``, because it gives port
+paths no credit for the common part of the clock tree; sign-off reads that
+path well inside its limits. At 8 regions and with clock gates the outline
+derived at 16 regions is 50.2% full at the floorplan, against the 56% of the
+specification.
