@@ -42,7 +42,7 @@ if [[ " $steps " == *" function_top "* ]]; then
   echo "=== function_top (in the background)"
   background_start=$SECONDS
   signoff_verdict "$out/function_top" signoff/artery_xbar.toml \
-    --only lock,design,bench,mutants --out "$out/signoff_function_top" -j 4 >"$out/function_top.log" 2>&1 &
+    --only lock,design,bench,mutants,coverage --out "$out/signoff_function_top" -j 4 >"$out/function_top.log" 2>&1 &
   background=$!
 fi
 
@@ -50,7 +50,7 @@ for step_name in $steps; do
   case $step_name in
     function_slice)
       step "$step_name" signoff_verdict "$out/$step_name" signoff/port_slice.toml \
-        --only lock,design --out "$out/signoff_function_slice" ;;
+        --only lock,design,bench --out "$out/signoff_function_slice" ;;
     place_slice)
       step "$step_name" make place-slice-checked ;;
     equiv_slice)
