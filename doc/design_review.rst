@@ -267,8 +267,8 @@ specification after the link and allocator changes of rows R21 to R24.
      - serious
      - The packer's state changes when a phase is loaded into its link
        register, which never withdraws it; the unpacker's when it is taken.
-     - pipeline model and its broken variant 1; bench scenario 1 of the model
-       document is not yet a directed test
+     - pipeline model and its broken variant 1; bench ``test=ordering`` (the
+       stale-compare case)
    * - M2
      - Model check: a strobe SP at a sub-transaction boundary was not taken as
        the start of a headerless write and was attributed to the wrong source.
