@@ -235,3 +235,9 @@ in 8-byte beats of INCR bursts with equal control unless stated.
 #. Route at the head. A sends a headerless write to B that waits for B's
    credits and, behind it in the input queue, a write with a header to D. The
    first must reach B and the second D.
+
+The testbench's ``ordering`` run holds scenarios 1 to 5 and a combined form of
+7 and 8 as directed cases. Scenario 6 is not a directed case. The stress run's
+case of four ports keeping short writes waiting while a 16-beat write waits
+for the same target checks that the long write is granted within a bound, but
+not the stricter rule that at most one short write passes it.
