@@ -35,7 +35,7 @@ signoff_verdict() {
 }
 
 # the function checks need no layout, so they run beside the flow
-steps=${CI_STEPS:-function_top function_slice place_slice equiv_slice early_slice early_top floorplan}
+steps=${CI_STEPS:-function_top function_slice place_slice equiv_slice early_slice early_top floorplan scan_shift}
 background=""
 if [[ " $steps " == *" function_top "* ]]; then
   steps=${steps//function_top/}
@@ -62,6 +62,8 @@ for step_name in $steps; do
       step "$step_name" make early-top ABSTRACT_SOURCE="$PWD/build/port_slice/6_place.odb" ;;
     floorplan)
       step "$step_name" make check-floorplan ;;
+    scan_shift)
+      step "$step_name" make scan-shift-slice scan-shift-case ;;
     *)
       echo "unknown step $step_name"
       failed=$((failed + 1)) ;;
