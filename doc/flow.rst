@@ -80,27 +80,27 @@ pins.
 Outline
 -------
 
-The outline was sized once, from the first synthesis of the full RTL:
+The outline is sized from the synthesized netlist at eight regions, with the
+clock gates that synthesis infers:
 
 =================================== ===============
 item                                value
 =================================== ===============
-cells                               37,326
-standard-cell area                  5,584.2 um2
+cells                               28,204
+standard-cell area                  4,872.4 um2
 macro area (LEF outlines)           766.1 um2
-core area at 56 % utilization       11,340 um2
-core (2:1, long axis north-south)   74.736 x 151.740 um
+core area at 56 % utilization       10,069 um2
+core (2:1, long axis north-south)   70.416 x 143.100 um
 margin, core to die                 1.08 um
-die                                 76.896 x 153.900 um
+die                                 72.576 x 145.260 um
 =================================== ===============
 
 The die width is a multiple of 0.432 um, which is eight placement sites and
-nine M5 tracks. The height is 570 rows of 0.27 um, so the ratio is 2.001. The
+nine M5 tracks. The height is 538 rows of 0.27 um, so the ratio is 2.001. The
 floorplan stage reports the utilization of the present netlist at this
-outline, and the die that 56 % would need for it. The outline stays as it is
-until the architects change the region count. At eight regions the present
-netlist fills 50.2 % of this outline, and 56 % would need a die of about
-73.1 x 146.2 um.
+outline (56.0 %), and the die that 56 % would need for it. A first outline,
+sized at 16 regions (76.896 x 153.9 um), was 50.2 % full once the region count
+was set to eight, and was replaced by this one.
 
 Macros
 ~~~~~~
@@ -111,10 +111,10 @@ left edge of the LEF outline, on M4.
 ======================= ======= ======= ================ =========================
 instance                macro   orient  lower left (um)  place
 ======================= ======= ======= ================ =========================
-``u_inbound``           128x64  MY      1.093, 64.800    west edge, middle band
-``u_outbound``          128x64  R0      67.425, 56.160   east edge, middle band
-``u_manager_ott``       32x46   MY      1.105, 123.120   west edge, outer band
-``u_subordinate_ott``   32x46   R0      69.729, 123.120  east edge, outer band
+``u_inbound``           128x64  MY      1.093, 60.480    west edge, middle band
+``u_outbound``          128x64  R0      63.105, 51.840   east edge, middle band
+``u_manager_ott``       32x46   MY      1.105, 114.480   west edge, outer band
+``u_subordinate_ott``   32x46   R0      65.409, 114.480  east edge, outer band
 ======================= ======= ======= ================ =========================
 
 Each burst buffer stands upright against a side of the core with its pins

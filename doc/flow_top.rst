@@ -28,8 +28,8 @@ setting             value     use
 The die is :math:`2 e + 4 w + 3 c` wide and :math:`2 (s + h) + H` high, with
 the end margin :math:`e`, the channel :math:`c`, the strip :math:`s`, the spine
 height :math:`H` and the slice outline :math:`w \times h`. The core equals the die. With the slice of
-the present netlist (76.896 x 153.9 um) the die is 324.864 x 357.48 um and the
-spine runs from y = 158.22 um to y = 199.26 um.
+the present netlist (72.576 x 145.26 um) the die is 307.584 x 340.2 um and the
+spine runs from y = 149.58 um to y = 190.62 um.
 
 The grid of 0.432 um is the least common multiple of the site width (0.054 um)
 and the M3 and M5 pitches (0.036 and 0.048 um). A slice whose origin lies on it
