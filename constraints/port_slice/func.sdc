@@ -24,8 +24,10 @@ set outside [at_mean_arrival clk]
 # axi ports
 set axi_in [get_ports -filter "direction == input" {s_axi_* m_axi_*}]
 set axi_out [get_ports -filter "direction == output" {s_axi_* m_axi_*}]
-set_input_delay {*}$outside -max 450 $axi_in
-set_input_delay {*}$outside -min 0 $axi_in
+# The top clocks each slice about 25 ps ahead of its own registers, and the slice's clock path
+# is late-derated over both trees there, so AXI inputs are held 30 ps inside the budget both ways.
+set_input_delay {*}$outside -max 480 $axi_in
+set_input_delay {*}$outside -min -30 $axi_in
 set_output_delay {*}$outside -max 450 $axi_out
 set_output_delay {*}$outside -min 0 $axi_out
 
