@@ -7,6 +7,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 set_case_analysis 1 [get_ports scan_en]
 # shift mode: reset synchronizers bypassed, so the tester drives the resets
 set_case_analysis 1 [get_ports test_mode]
+# shift mode: the tester holds both resets released while the chains shift, since an asserted
+# reset would clear the flops being loaded
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # on-chip variation
 set_timing_derate -early 0.95
