@@ -206,7 +206,7 @@ SLICE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 SLICE_CELL_GDS = $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(SLICE_GDS): $(SLICE_FINAL_DEF) flow/common/gds.py
+$(SLICE_GDS): $(SLICE_FINAL_ODB) $(SLICE_FINAL_DEF) flow/common/gds.py
 	@echo "gds: port_slice"
 	@klayout -zz -r flow/common/gds.py -rd design=$(SLICE_FINAL_DEF) -rd top=port_slice \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(SLICE_LEFS)" -rd cells="$(SLICE_CELL_GDS)" \

@@ -142,7 +142,7 @@ $(TOP_FINAL_DEF) $(TOP_FINAL_NETLIST): $(TOP_FINAL_ODB)
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(ABSTRACT_LEF)
 
-$(TOP_GDS): $(TOP_FINAL_DEF) $(TOP_SLICE_GDS) flow/artery_xbar/gds.py
+$(TOP_GDS): $(TOP_FINAL_ODB) $(TOP_FINAL_DEF) $(TOP_SLICE_GDS) flow/artery_xbar/gds.py
 	@echo "gds: artery_xbar"
 	@mkdir -p $(TOP)/scratch
 	@klayout -zz -r flow/artery_xbar/gds.py -rd design=$(TOP_FINAL_DEF) -rd top=artery_xbar \
