@@ -13,13 +13,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the chains by placement"
 
+# the run-time views carry no internal power, so power takes the specification's figure per macro
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+lib = { typical = "build/flow/views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/macros/fakeregfile_32x46.v"]
+lib = { typical = "build/flow/views/fakeregfile_32x46.lib" }
 
 [[mode]]
 name = "func"
