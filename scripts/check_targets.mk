@@ -1,0 +1,24 @@
+# targets that sign-off does not measure, read from the whole sign-off runs of both levels
+
+TARGETS := $(BUILD)/targets
+TARGETS_SLICE_RUN ?= $(BUILD)/signoff/port_slice
+TARGETS_TOP_RUN ?= $(BUILD)/signoff/artery_xbar
+TARGETS_FLOORPLAN_LOG ?= $(BUILD)/port_slice/logs/floorplan.log
+TARGETS_CASE := tests/cases/check_targets
+
+.PHONY: check-targets check-targets-case
+
+check-targets:
+	@mkdir -p $(TARGETS)
+	scripts/check_targets --slice $(TARGETS_SLICE_RUN) --top $(TARGETS_TOP_RUN) --floorplan-log $(TARGETS_FLOORPLAN_LOG) \
+		| tee $(TARGETS)/check_targets.log; exit $${PIPESTATUS[0]}
+
+# the check must reject the hand-made runs on every target, and end with 1 rather than 2
+check-targets-case:
+	@mkdir -p $(TARGETS); status=0; scripts/check_targets --slice $(TARGETS_CASE)/partition --top $(TARGETS_CASE)/top \
+		--floorplan-log $(TARGETS_CASE)/floorplan.log > $(TARGETS)/case.log || status=$$?; cat $(TARGETS)/case.log; \
+	if [ $$status -ne 1 ]; then echo "check_targets ended with $$status on the bad runs, not 1"; exit 1; fi; \
+	missing=0; while IFS= read -r line; do \
+		grep -Fxq -- "$$line" $(TARGETS)/case.log || { echo "not seen: $$line"; missing=1; }; \
+	done < $(TARGETS_CASE)/expected.txt; \
+	[ $$missing -eq 0 ] && echo "check_targets rejects the bad runs on every expected line"
