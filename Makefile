@@ -10,10 +10,14 @@ include flow/top.mk
 include tb/tb.mk
 include model/model.mk
 include scripts/scan_shift.mk
+include scripts/flat_timing.mk
+include scripts/xcheck_case.mk
+include scripts/check_targets.mk
+include flow/handoff.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: help ci early-slice early-top
+.PHONY: help ci signoff early-slice early-top
 
 help:
 	@echo "ci            the checks that run on every landing (README)"
@@ -25,9 +29,16 @@ help:
 	@echo "equiv         placed port_slice against its RTL"
 	@echo "check-floorplan  floorplan and scan targets of the placed partition"
 	@echo "early-slice, early-top  sign-off's early checks of each level's constraints"
+	@echo "flat-timing   both levels timed flat, func and shift at SS and FF; flat-timing-case its bad inputs"
+	@echo "check-targets targets that sign-off does not measure, from both levels' sign-off runs"
+	@echo "signoff       both levels to GDS, sign-off of each, and the project's own checks"
+	@echo "handoff       GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 
 ci:
 	scripts/ci_steps.sh
+
+signoff:
+	scripts/signoff_steps.sh
 
 early-slice: $(SLICE_DEF)
 	signoff run signoff/port_slice.toml --early $(SLICE_DEF) --out $(SIGNOFF_OUT)/port_slice.early \

@@ -5,43 +5,16 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "=== $name"
-  if "$@" >"$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ok   $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -n 30 "$out/$name.log"
-  fi
-}
-
-signoff_verdict() {
-  local log=$1
-  shift
-  signoff run "$@" | tee "$log.out"
-  local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] || return "$status"
-  tail -n 1 "$log.out" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
-}
+source scripts/steps.sh
 
 # the function checks need no layout, so they run beside the flow
-steps=${CI_STEPS:-function_top function_slice place_slice equiv_slice early_slice early_top floorplan scan_shift}
+steps=${CI_STEPS:-function_top function_slice place_slice equiv_slice early_slice early_top floorplan scan_shift xcheck}
 background=""
 if [[ " $steps " == *" function_top "* ]]; then
   steps=${steps//function_top/}
   echo "=== function_top (in the background)"
   background_start=$SECONDS
-  signoff_verdict "$out/function_top" signoff/artery_xbar.toml \
+  signoff_verdict "$out/function_top" "PASS|OPEN|PARTIAL" signoff/artery_xbar.toml \
     --only lock,design,bench,mutants,coverage --out "$out/signoff_function_top" -j 4 >"$out/function_top.log" 2>&1 &
   background=$!
 fi
@@ -49,7 +22,7 @@ fi
 for step_name in $steps; do
   case $step_name in
     function_slice)
-      step "$step_name" signoff_verdict "$out/$step_name" signoff/port_slice.toml \
+      step "$step_name" signoff_verdict "$out/$step_name" "PASS|OPEN|PARTIAL" signoff/port_slice.toml \
         --only lock,design,bench --out "$out/signoff_function_slice" ;;
     place_slice)
       step "$step_name" make place-slice-checked ;;
@@ -64,6 +37,8 @@ for step_name in $steps; do
       step "$step_name" make check-floorplan ;;
     scan_shift)
       step "$step_name" make scan-shift-slice scan-shift-case ;;
+    xcheck)
+      step "$step_name" make xcheck xcheck-case ;;
     *)
       echo "unknown step $step_name"
       failed=$((failed + 1)) ;;
@@ -82,6 +57,4 @@ if [ -n "$background" ]; then
   fi
 fi
 
-[ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
