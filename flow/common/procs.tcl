@@ -217,3 +217,12 @@ proc router_markers {file} {
     close $in
     return $count
 }
+
+# The repair's timer gives a net under case analysis no real slew, so the scan enable and test
+# mode trees are repaired with their ports free and held at their functional value again after.
+proc repair_slew_and_load {args} {
+    set held [get_ports {scan_en test_mode}]
+    unset_case_analysis $held
+    repair_design -case_ports {*}$args
+    set_case_analysis 0 $held
+}

@@ -101,7 +101,7 @@ report_clock_skew -digits 1 > $::env(FLOW_REPORTS)/cts.skew
 report_clock_latency -digits 1 >> $::env(FLOW_REPORTS)/cts.skew
 
 # repair behind the tree: slew and load, then setup at the slow corner and hold at both
-repair_design
+repair_slew_and_load
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

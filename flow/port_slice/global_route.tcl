@@ -13,7 +13,7 @@ report_stage global_route_initial global_routing
 
 # repair on global-route parasitics, then the touched nets are routed again
 global_route -start_incremental
-repair_design
+repair_slew_and_load
 repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin -skip_last_gasp
 detailed_placement
 global_route -end_incremental

@@ -9,9 +9,11 @@ set_routing_layers -signal $routing_layers
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
-# port buffers, then trees for scan enable and the other wide nets
-buffer_ports -inputs -outputs
-repair_design -case_ports
+# Port buffers, then trees for scan enable and the other wide nets. The outputs drive the top's
+# long wires to the spine centre and the die edge, so they get a stronger buffer than the inputs.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer
+repair_slew_and_load
 
 # setup repair on placement parasitics, then legal sites
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin

@@ -31,6 +31,7 @@ set scan_chains 4
 set scan_skip {}
 
 # placement: the ceiling leaves room for the clock tree and hold repair
+set output_buffer BUFx4_ASAP7_75t_R
 set place_density 0.72
 set utilization_ceiling 0.70
 set setup_margin 25
