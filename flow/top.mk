@@ -99,11 +99,12 @@ TOP_FINAL_NETLIST := $(TOP)/artery_xbar.final.v
 TOP_GDS := $(TOP)/artery_xbar.gds
 TOP_SLICE_GDS ?= $(SLICE_GDS)
 
-.PHONY: top-cts top-global-route top-route top-final top-gds
+.PHONY: top-cts top-global-route top-route top-repair-routed top-final top-gds
 
 top-cts: $(TOP)/7_cts.odb
 top-global-route: $(TOP)/8_global_route.odb
 top-route: $(TOP)/9_route.odb
+top-repair-routed: $(TOP)/10_repair_routed.odb
 top-final: $(TOP_FINAL_ODB)
 top-gds: $(TOP_GDS)
 
@@ -130,10 +131,17 @@ $(TOP)/9_route.odb: $(TOP)/keys/route | $(TOP)/8_global_route.odb
 	$(call top_stage,route,$(TOP)/8_global_route.odb,$(TOP_BACKEND_ENV))
 	$(call top_record,route)
 
-$(TOP)/keys/final: FORCE $(TOP)/keys/route flow/artery_xbar/finish.tcl $(TOP_SCRIPTS)
+# the last slew and hold misses of the routed top, mended on its extracted wires
+$(TOP)/keys/repair_routed: FORCE $(TOP)/keys/route flow/artery_xbar/repair_routed.tcl $(TOP_SCRIPTS)
 	$(update_key)
-$(TOP_FINAL_ODB): $(TOP)/keys/final | $(TOP)/9_route.odb
-	$(call top_stage,finish,$(TOP)/9_route.odb,$(TOP_BACKEND_ENV) FLOW_DEF=$(TOP_FINAL_DEF) FLOW_NETLIST=$(TOP_FINAL_NETLIST))
+$(TOP)/10_repair_routed.odb: $(TOP)/keys/repair_routed | $(TOP)/9_route.odb
+	$(call top_stage,repair_routed,$(TOP)/9_route.odb,$(TOP_BACKEND_ENV) FLOW_GUIDES=$(TOP)/8_global_route.guide)
+	$(call top_record,repair_routed)
+
+$(TOP)/keys/final: FORCE $(TOP)/keys/repair_routed flow/artery_xbar/finish.tcl $(TOP_SCRIPTS)
+	$(update_key)
+$(TOP_FINAL_ODB): $(TOP)/keys/final | $(TOP)/10_repair_routed.odb
+	$(call top_stage,finish,$(TOP)/10_repair_routed.odb,$(TOP_BACKEND_ENV) FLOW_DEF=$(TOP_FINAL_DEF) FLOW_NETLIST=$(TOP_FINAL_NETLIST))
 	$(call top_record,final)
 
 $(TOP_FINAL_DEF) $(TOP_FINAL_NETLIST): $(TOP_FINAL_ODB)

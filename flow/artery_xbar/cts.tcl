@@ -19,6 +19,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+puts "clock tree: allocator reserve on [reserve_allocator_slack] clock pins"
 estimate_parasitics -placement
 
 # The tree builder balances each slice by its latest clock pin inside (max_clock_tree_path, the
@@ -31,7 +32,7 @@ report_clock_skew -digits 1 > $::env(FLOW_REPORTS)/cts.skew
 report_clock_latency -digits 1 >> $::env(FLOW_REPORTS)/cts.skew
 
 # slew and load, the scan enable tree included, then setup at the slow corner and hold at both
-repair_design -case_ports
+repair_slew_and_load
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 puts "clock tree: [join_groups] new cells in the west and centre groups"
 detailed_placement
@@ -57,6 +58,7 @@ foreach corner [lmap scene [sta::scenes] {$scene name}] {
 }
 close $out
 
+release_allocator_slack
 report_stage cts
 write_summary $::env(FLOW_REPORTS)/cts.summary
 write_db $::env(FLOW_OUT)

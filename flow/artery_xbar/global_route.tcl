@@ -18,8 +18,14 @@ report_stage global_route_initial global_routing
 # nets over the slices against crosstalk (about 4,400 buffers), but without it the routed
 # test_mode net to the slices broke the slew limit by up to 414 ps.
 global_route -start_incremental
-repair_design -case_ports
-repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin -skip_last_gasp
+puts "global route: allocator reserve on [reserve_allocator_slack] clock pins"
+repair_slew_and_load
+
+# Setup only. The global routes put the top's mean clock arrival 76 ps later at SS than the
+# extraction after routing does (505 against 429 ps), while the slices' clock pins hardly move, so
+# hold repair here added 8,600 buffers on link inputs that met hold once routed. Hold is mended
+# after routing instead, on the extracted wires (repair_routed.tcl).
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
 puts "global route: [join_groups] new cells in the west and centre groups"
 detailed_placement
 global_route -end_incremental
@@ -29,6 +35,7 @@ check_macros
 global_connect
 check_supplies
 
+release_allocator_slack
 report_stage global_route global_routing
 write_summary $::env(FLOW_REPORTS)/global_route.summary
 write_db $::env(FLOW_OUT)

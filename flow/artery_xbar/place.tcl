@@ -57,7 +57,7 @@ proc report_endpoints {file label patterns} {
     close $out
 }
 
-set allocator {g_output*u_request_arbiter* g_output*u_response_arbiter* g_output*u_credits*}
+set allocator $allocator_patterns
 set endpoints $::env(FLOW_REPORTS)/place.endpoints
 file delete $endpoints
 report_endpoints $endpoints allocator $allocator

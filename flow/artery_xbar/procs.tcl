@@ -205,3 +205,122 @@ proc align_slice_clocks {view buffer lead} {
     }
     return $added
 }
+
+# the reserve holds only in this session's timing, never in the constraints that sign-off reads
+proc reserve_allocator_slack {} {
+    set clock_pins [get_pins -quiet [lmap pattern $::allocator_patterns {string cat $pattern /CLK}]]
+    if {[llength $clock_pins] == 0} {
+        error "no allocator register matches $::allocator_patterns"
+    }
+    set_clock_uncertainty -setup $::allocator_uncertainty $clock_pins
+    return [llength $clock_pins]
+}
+
+proc release_allocator_slack {} {
+    unset_clock_uncertainty -setup [get_pins [lmap pattern $::allocator_patterns {string cat $pattern /CLK}]]
+}
+
+# each signal net's pins with their cells' places, to find the nets that a repair changed
+proc pin_places {} {
+    set places {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+        }
+        dict set places [$net getName] [lsort $pins]
+    }
+    return $places
+}
+
+proc unroute_changed_nets {places} {
+    set count 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+        }
+        if {![dict exists $places $name] || [dict get $places $name] ne [lsort $pins]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr count
+        }
+    }
+    return $count
+}
+
+# the next stronger cell of the same kind and threshold voltage, or nothing
+proc stronger_cell {master} {
+    if {![regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind drive fast vt]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach cell [get_lib_cells -quiet "*/${kind}x*_ASAP7_75t_$vt"] {
+        set name [get_name $cell]
+        if {![regexp "^${kind}x(\[0-9\]+)f?_ASAP7_75t_$vt\$" $name -> other]} {
+            continue
+        }
+        if {[get_property $cell dont_use] || $other <= $drive} {
+            continue
+        }
+        if {$best eq "" || $other < $best_drive} {
+            set best $name
+            set best_drive $other
+        }
+    }
+    return $best
+}
+
+# Drivers of pins over the session's slew limit are sized up until the pins meet it or no
+# stronger cell is left. The limit is set below Liberty's for this, in this session alone.
+proc upsize_slew_drivers {limit report} {
+    set_max_transition $limit [current_design]
+    set resized 0
+    for {set round 0} {$round < 4} {incr round} {
+        report_check_types -max_slew -violators -digits 1 > $report
+        set in [open $report]
+        set lines [split [read $in] \n]
+        close $in
+        set drivers {}
+        foreach line $lines {
+            if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+                continue
+            }
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        set changed 0
+        foreach name [dict keys $drivers] {
+            set inst [$::block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set stronger [stronger_cell [[$inst getMaster] getName]]
+            if {$stronger ne ""} {
+                replace_cell $name $stronger
+                incr changed
+            }
+        }
+        if {$changed == 0} {
+            break
+        }
+        incr resized $changed
+    }
+    return $resized
+}

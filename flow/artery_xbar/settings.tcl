@@ -68,7 +68,16 @@ set hold_margin 10
 set routing_adjustment 0.25
 set congestion_iterations 60
 set route_setup_margin 10
+
+# allocator reserve for the urgent-port change: from the clock tree on, repair sees it as setup
+# uncertainty on the allocator's registers, the constraints' 28 ps and the 80 ps reserve
+set allocator_patterns {g_output*u_request_arbiter* g_output*u_response_arbiter* g_output*u_credits*}
+set allocator_uncertainty 108
 set route_iterations 64
+
+# repair after routing: drivers sized up below Liberty's 320 ps, and hold kept with a small reserve
+set routed_slew_limit 300
+set routed_hold_margin 5
 
 # fill: decaps where they fit, plain fillers in the rest, each in the threshold voltage of its
 # neighbours because the implant layers must run on unbroken

@@ -1,0 +1,54 @@
+source $::env(FLOW_ROOT)/flow/artery_xbar/load.tcl
+source $::env(FLOW_ROOT)/flow/common/procs.tcl
+source $::env(FLOW_ROOT)/flow/artery_xbar/settings.tcl
+source $::env(FLOW_ROOT)/flow/artery_xbar/procs.tcl
+
+suppress_message STA 3793
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+set_wire_rc -clock -layer $clock_wire_layer
+read_guides $::env(FLOW_GUIDES)
+
+# timing and limits on the extracted wires
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_stage repair_routed_initial extracted
+set places [pin_places]
+
+# Long nets along the spine come out of detailed routing with up to 1.6 times the slew that the
+# global routes foretold, so their drivers are sized up here, a step at a time, on these wires.
+global_route -start_incremental
+set resized [upsize_slew_drivers $routed_slew_limit $::env(FLOW_REPORTS)/repair_routed.slew]
+puts "repair: $resized drivers sized up for slew"
+repair_timing -hold -hold_margin $routed_hold_margin -few_cells -skip_last_gasp
+repair_timing -setup -setup_margin 0 -few_cells -skip_last_gasp
+detailed_placement
+global_route -end_incremental
+
+# wires of nets whose pins changed or moved are routed again
+set rerouted [unroute_changed_nets $places]
+puts "repair: $rerouted nets routed again"
+lassign [split $routing_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
+    -droute_end_iter $route_iterations -output_drc $::env(FLOW_REPORTS)/repair_routed.drc -verbose 1
+
+set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/repair_routed.antenna]
+set violations [router_markers $::env(FLOW_REPORTS)/repair_routed_check.drc]
+set faults [check_wiring]
+set out [open $::env(FLOW_REPORTS)/repair_routed.summary w]
+puts $out "resized $resized"
+puts $out "rerouted $rerouted"
+puts $out "violations $violations"
+puts $out "antennas $antennas"
+puts $out "wiring $faults"
+close $out
+if {$violations > 0 || $faults > 0 || $antennas > 0} {
+    error "repair: $violations router violations, $antennas antenna violations, $faults wiring faults"
+}
+
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+write_db $::env(FLOW_OUT)
