@@ -25,7 +25,7 @@ SLICE_CLOCK_GATE ?= ICGx1_ASAP7_75t_R
 # layout cells: SLVT only where repair needs it, since the specification caps it at 32 % of cells
 PNR_VTS := RVT LVT SLVT
 
-.PHONY: synth synth-slice synth-top place shift-timing equiv check-floorplan check-floorplan-case picture flow-ci \
+.PHONY: synth synth-slice synth-top place shift-timing equiv check-floorplan check-floorplan-case picture picture-final flow-ci \
 	place-slice-checked equiv-slice cts global-route route final gds FORCE
 .DELETE_ON_ERROR:
 
@@ -124,11 +124,18 @@ $(SLICE)/reports/shift.wns: $(SLICE)/keys/shift | $(SLICE)/6_place.odb
 	$(call run_stage,shift_timing,$(SLICE)/6_place.odb,$(ROOT)/constraints/port_slice/shift.sdc)
 	@cat $@
 
-# picture of the placed partition, drawn by OpenROAD from the DEF
+# pictures of the placed and the routed partition, drawn by OpenROAD from the DEF, in um a pixel
+draw_slice = cd $(SLICE) && QT_QPA_PLATFORM=offscreen FLOW_VTS="$(PNR_VTS)" FLOW_DEF=$(1) FLOW_IMAGE=$@ FLOW_RESOLUTION=$(2) \
+	openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) $(ROOT)/flow/common/picture.tcl > $(SLICE)/logs/picture.log 2>&1
+
 $(SLICE)/port_slice.placed.png: $(SLICE_DEF) flow/common/picture.tcl
 	@echo "picture: port_slice"
-	@cd $(SLICE) && QT_QPA_PLATFORM=offscreen FLOW_VTS="$(PNR_VTS)" FLOW_DEF=$(SLICE_DEF) FLOW_IMAGE=$@ \
-		openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) $(ROOT)/flow/common/picture.tcl > $(SLICE)/logs/picture.log 2>&1
+	@$(call draw_slice,$(SLICE_DEF),0.06)
+
+picture-final: $(SLICE)/port_slice.final.png
+$(SLICE)/port_slice.final.png: $(SLICE_FINAL_DEF) flow/common/picture.tcl
+	@echo "picture: routed port_slice"
+	@$(call draw_slice,$(SLICE_FINAL_DEF),0.2)
 
 # equivalence of the placed netlist with the RTL
 equiv: $(SLICE)/equiv/passed

@@ -10,7 +10,7 @@ TOP_DEF := $(TOP)/artery_xbar.placed.def
 TOP_PLACED := $(TOP)/artery_xbar.placed.v
 TOP_SCRIPTS := flow/artery_xbar/load.tcl flow/artery_xbar/settings.tcl flow/artery_xbar/procs.tcl flow/common/procs.tcl
 
-.PHONY: abstract top-floorplan top-place top-picture
+.PHONY: abstract top-floorplan top-place top-picture top-picture-final
 
 abstract: $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
 top-floorplan: $(TOP)/1_floorplan.odb
@@ -84,11 +84,17 @@ $(TOP)/6_place.odb: $(TOP)/keys/place | $(TOP)/5_stitch.odb
 
 $(TOP_DEF) $(TOP_PLACED): $(TOP)/6_place.odb
 
-# picture from the DEF
+# pictures from the DEF, in um a pixel
+draw_top = cd $(TOP) && QT_QPA_PLATFORM=offscreen FLOW_VTS="$(PNR_VTS)" FLOW_BLOCK_LEF=$(ABSTRACT_LEF) FLOW_DEF=$(1) \
+	FLOW_IMAGE=$@ FLOW_RESOLUTION=$(2) openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) \
+	$(ROOT)/flow/artery_xbar/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
 $(TOP)/artery_xbar.placed.png: $(TOP_DEF) flow/artery_xbar/picture.tcl
-	cd $(TOP) && QT_QPA_PLATFORM=offscreen FLOW_VTS="$(PNR_VTS)" FLOW_BLOCK_LEF=$(ABSTRACT_LEF) FLOW_DEF=$(TOP_DEF) \
-		FLOW_IMAGE=$@ openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) $(ROOT)/flow/artery_xbar/picture.tcl \
-		> $(TOP)/logs/picture.log 2>&1
+	$(call draw_top,$(TOP_DEF),0.15)
+
+top-picture-final: $(TOP)/artery_xbar.final.png
+$(TOP)/artery_xbar.final.png: $(TOP_FINAL_DEF) flow/artery_xbar/picture.tcl
+	$(call draw_top,$(TOP_FINAL_DEF),0.2)
 
 # clock tree, routing and the final views of the top. From the tree on, the fast corner is loaded
 # too, and port delays count from the mean clock arrival of the built tree.

@@ -11,4 +11,4 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image {*}$options -resolution 0.15 $::env(FLOW_IMAGE)
+save_image {*}$options -resolution $::env(FLOW_RESOLUTION) $::env(FLOW_IMAGE)

@@ -9,7 +9,7 @@ foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
 read_def $::env(FLOW_DEF)
 
 # placement only: cells and macros, without rails, straps and nets
-save_image -resolution 0.06 \
+save_image -resolution $::env(FLOW_RESOLUTION) \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
     -display_option {Layers/M5 false} -display_option {Tracks/Pref false} \
