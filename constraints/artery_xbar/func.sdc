@@ -54,10 +54,21 @@ set_output_delay {*}$register_bus -min 0 $apb_out
 # scan data
 # The scan ports carry data only in shift, but their paths stay timed here. The tester's pins
 # sit beside the die, so they get 200 ps and leave the rest to the wire into the slices.
-set_input_delay {*}$fabric -max 200 [get_ports scan_in*]
-set_input_delay {*}$fabric -min 0 [get_ports scan_in*]
-set_output_delay {*}$fabric -max 200 [get_ports scan_out*]
-set_output_delay {*}$fabric -min 0 [get_ports scan_out*]
+# Chain 36 holds the pclk registers, so its ports count from the register bus clock.
+set fabric_scan_in {}
+set fabric_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    lappend fabric_scan_in "scan_in\[$chain\]"
+    lappend fabric_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$fabric -max 200 [get_ports $fabric_scan_in]
+set_input_delay {*}$fabric -min 0 [get_ports $fabric_scan_in]
+set_output_delay {*}$fabric -max 200 [get_ports $fabric_scan_out]
+set_output_delay {*}$fabric -min 0 [get_ports $fabric_scan_out]
+set_input_delay {*}$register_bus -max 200 [get_ports {scan_in[36]}]
+set_input_delay {*}$register_bus -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$register_bus -max 200 [get_ports {scan_out[36]}]
+set_output_delay {*}$register_bus -min 0 [get_ports {scan_out[36]}]
 
 # Resets, timed only as far as the exceptions below let them. Their delays name the clock alone,
 # without the reference register of the other ports: the bounds below ignore clock latency, and a

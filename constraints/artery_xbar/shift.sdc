@@ -54,11 +54,21 @@ set_input_delay {*}$register_bus -min 0 $apb_in
 set_output_delay {*}$register_bus -max 5000 $apb_out
 set_output_delay {*}$register_bus -min 0 $apb_out
 
-# scan data
-set_input_delay {*}$fabric -max 3000 [get_ports scan_in*]
-set_input_delay {*}$fabric -min 0 [get_ports scan_in*]
-set_output_delay {*}$fabric -max 3000 [get_ports scan_out*]
-set_output_delay {*}$fabric -min 0 [get_ports scan_out*]
+# scan data, chain 36 on the register bus clock
+set fabric_scan_in {}
+set fabric_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    lappend fabric_scan_in "scan_in\[$chain\]"
+    lappend fabric_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$fabric -max 3000 [get_ports $fabric_scan_in]
+set_input_delay {*}$fabric -min 0 [get_ports $fabric_scan_in]
+set_output_delay {*}$fabric -max 3000 [get_ports $fabric_scan_out]
+set_output_delay {*}$fabric -min 0 [get_ports $fabric_scan_out]
+set_input_delay {*}$register_bus -max 3000 [get_ports {scan_in[36]}]
+set_input_delay {*}$register_bus -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$register_bus -max 3000 [get_ports {scan_out[36]}]
+set_output_delay {*}$register_bus -min 0 [get_ports {scan_out[36]}]
 
 # resets from the tester, retimed by nothing while the synchronizers are bypassed
 set_input_delay {*}$fabric -max 3000 [get_ports rst_n]
