@@ -6,6 +6,53 @@ synth = "build/flow/artery_xbar/synth/artery_xbar.v"
 def = "build/artery_xbar/artery_xbar.final.def"
 gds = "build/artery_xbar/artery_xbar.gds"
 
+# scan flops and the top's chains 32 to 36 are added in the layout, and the RTL ties those outputs low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the top's chains by placement"
+
+# clock-domain crossings and asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_fabric_reset_sync.stage1", "u_fabric_reset_sync.stage2", "u_status_reset_sync.stage1", "u_status_reset_sync.stage2"]
+reason = "rst_n asserts asynchronously and is released through two flops on clk for the fabric and on pclk for STATUS"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+reason = "presetn asserts asynchronously and is released through two flops on pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["core_reset_n", "u_bridge.hreadyout_q", "u_slice*.rst_n"]
+reason = "the synchronized fabric reset asserts with rst_n and releases on clk; these registers and the slices take it as a synchronous reset, so a register may settle a cycle late on assertion while the reset is still held"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+to = ["u_apb.*"]
+reason = "the synchronized APB reset asserts with presetn and releases on pclk; the APB block takes it as a synchronous reset, so a register may settle a cycle late on assertion while the reset is still held"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_config.acknowledge"]
+reason = "four-phase handshake between the APB block on pclk and the configuration bus on clk, each level through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_wdata", "u_apb.held_write", "u_apb.held_kind", "u_apb.held_addr"]
+reason = "held from the APB access until the acknowledge returns; the configuration bus takes them on the rise of its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.read_data"]
+reason = "held by the configuration bus from its acknowledge until the request falls; the APB block takes it on the rise of its synchronized acknowledge"
+
 [[macro]]
 name = "port_slice"
 lef = "build/artery_xbar/abstract/port_slice.lef"
