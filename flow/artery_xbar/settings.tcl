@@ -78,6 +78,7 @@ set route_iterations 64
 # repair after routing: drivers sized up below Liberty's 320 ps, and hold kept with a small reserve
 set routed_slew_limit 300
 set routed_hold_margin 5
+set routed_setup_margin 25
 
 # fill: decaps where they fit, plain fillers in the rest, each in the threshold voltage of its
 # neighbours because the implant layers must run on unbroken
