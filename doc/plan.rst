@@ -478,6 +478,17 @@ from the SoC's feed points to the partitions' pins and its own cells. The top's
 analysis charges every slice instance with the power of its own run.
 
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit 7842e89, which set the region count to 8. The
+first layouts of both levels, their sign-off runs, the model checks and the
+testbench have called for no change to it since. From the freeze on, an RTL
+change needs a reason from a sign-off report, a review finding or a failing
+test, which its commit names. The urgent-port change below is not an RTL change
+of the base revision: it is a patch that the ECO applies to a copy.
+
+
 ECO revision
 ------------
 
