@@ -90,6 +90,7 @@
    "+test=errors",
    "+test=ordering",
    "+test=stress",
+   "+test=tables",
    "+test=ahb_apb",
    "+test=resets"
   ],

@@ -78,6 +78,7 @@
    "+test=errors",
    "+test=ordering",
    "+test=stress",
+   "+test=tables",
    "+test=ahb_apb",
    "+test=resets"
   ],
