@@ -148,9 +148,15 @@ The rails reach M9 through stacked vias at most two cuts wide, so that the
 signal layers between them stay nearly free. Over each slice, M8 straps cross
 the slice's M5 supply pins and the M9 straps, and stacks join them. Every stack
 uses a cut pitch of 0.114 um, because the default arrays break the V6 and V8
-spacing rules of the kit. The M9 straps are the top's supply pins. The static
-drop at the top is limited to 2% (the partition keeps 1% of the 3% limit). It
-has not been analysed yet.
+spacing rules of the kit. The M9 straps are the top's supply pins.
+
+The static drop at the top is limited to 2% (the partition keeps 1% of the 3%
+limit). The SoC is taken to feed the top through flip-chip bumps, VDD and VSS
+staggered, about 54 um apart across the straps and 50 um along them: 42 VDD
+and 36 VSS feed points, each on the centre line of the M9 strap under its
+bump, listed as ``[power] sources`` in ``signoff/artery_xbar.toml``. Fed so,
+with each slice charged at its own run's power, the routed top drops 1.06%
+(7.4 mV) at most (run t18).
 
 Scan
 ----
@@ -299,13 +305,25 @@ Routing
 
 Signals route on M2 to M7 and reach the cells' M1 pins by vias inside them;
 M8 and M9 carry only the grid. Global routing uses an adjustment of 0.25 on
-every signal layer and is judged first: the stage repairs setup and hold on
-the global routes and routes the touched nets again. Detailed routing runs up
-to 64 rounds. ASAP7 has no antenna rules, so the antenna check finds nothing
-and the repair that follows a fault has not run at this level. The final
-stage places decaps and fillers, runs the router's checker and the wiring
-check, and stops on any marker or fault before it writes the DEF and the
-netlist.
+every signal layer. The stage repairs slew, load and setup on the global
+routes and routes the touched nets again, but not hold: the global routes put
+the top's mean clock arrival about 76 ps later at SS than the extraction of
+the routed layout does, while the slices' clock pins hardly move, and hold
+repair there added 8,600 buffers that the routed layout did not need.
+Detailed routing runs up to 64 rounds. ASAP7 has no antenna rules, so the
+antenna check finds nothing.
+
+A stage after detailed routing (``repair_routed.tcl``) extracts the wires and
+mends what they show. Long nets along the spine come out of detailed routing
+with up to 1.6 times the slew that the global routes foretold, so drivers of
+pins over 300 ps are sized up a step at a time. Hold is then repaired with
+5 ps in hand, except on paths from the ports, and setup with 25 ps in hand.
+The flow's extraction puts the top's mean clock arrival about 65 ps earlier
+than sign-off's, and the port delays count from it, so the flow reads port
+paths short for hold and long for setup. The stage routes the nets whose pins
+changed or moved again and stops on any router marker. The final stage places
+decaps and fillers, runs the router's checker and the wiring check, and
+writes the DEF and the netlist.
 
 GDS
 ---

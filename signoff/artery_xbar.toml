@@ -6,6 +6,27 @@ synth = "build/flow/artery_xbar/synth/artery_xbar.v"
 def = "build/artery_xbar/artery_xbar.final.def"
 gds = "build/artery_xbar/artery_xbar.gds"
 
+# The SoC feeds the top through bumps about 54 um apart across and 50 um along the M9 straps,
+# VDD and VSS staggered; each feed point sits on the centre line of the strap under its bump.
+[power]
+sources.VDD = [
+    ["M9", 5.3, 25.0], ["M9", 5.3, 75.0], ["M9", 5.3, 125.0], ["M9", 5.3, 175.0], ["M9", 5.3, 225.0], ["M9", 5.3, 275.0],
+    ["M9", 5.3, 325.0], ["M9", 59.3, 25.0], ["M9", 59.3, 75.0], ["M9", 59.3, 125.0], ["M9", 59.3, 175.0], ["M9", 59.3, 225.0],
+    ["M9", 59.3, 275.0], ["M9", 59.3, 325.0], ["M9", 113.3, 25.0], ["M9", 113.3, 75.0], ["M9", 113.3, 125.0], ["M9", 113.3, 175.0],
+    ["M9", 113.3, 225.0], ["M9", 113.3, 275.0], ["M9", 113.3, 325.0], ["M9", 167.3, 25.0], ["M9", 167.3, 75.0], ["M9", 167.3, 125.0],
+    ["M9", 167.3, 175.0], ["M9", 167.3, 225.0], ["M9", 167.3, 275.0], ["M9", 167.3, 325.0], ["M9", 221.3, 25.0], ["M9", 221.3, 75.0],
+    ["M9", 221.3, 125.0], ["M9", 221.3, 175.0], ["M9", 221.3, 225.0], ["M9", 221.3, 275.0], ["M9", 221.3, 325.0], ["M9", 275.3, 25.0],
+    ["M9", 275.3, 75.0], ["M9", 275.3, 125.0], ["M9", 275.3, 175.0], ["M9", 275.3, 225.0], ["M9", 275.3, 275.0], ["M9", 275.3, 325.0],
+]
+sources.VSS = [
+    ["M9", 24.3, 50.0], ["M9", 24.3, 100.0], ["M9", 24.3, 150.0], ["M9", 24.3, 200.0], ["M9", 24.3, 250.0], ["M9", 24.3, 300.0],
+    ["M9", 78.3, 50.0], ["M9", 78.3, 100.0], ["M9", 78.3, 150.0], ["M9", 78.3, 200.0], ["M9", 78.3, 250.0], ["M9", 78.3, 300.0],
+    ["M9", 132.3, 50.0], ["M9", 132.3, 100.0], ["M9", 132.3, 150.0], ["M9", 132.3, 200.0], ["M9", 132.3, 250.0], ["M9", 132.3, 300.0],
+    ["M9", 186.3, 50.0], ["M9", 186.3, 100.0], ["M9", 186.3, 150.0], ["M9", 186.3, 200.0], ["M9", 186.3, 250.0], ["M9", 186.3, 300.0],
+    ["M9", 240.3, 50.0], ["M9", 240.3, 100.0], ["M9", 240.3, 150.0], ["M9", 240.3, 200.0], ["M9", 240.3, 250.0], ["M9", 240.3, 300.0],
+    ["M9", 294.3, 50.0], ["M9", 294.3, 100.0], ["M9", 294.3, 150.0], ["M9", 294.3, 200.0], ["M9", 294.3, 250.0], ["M9", 294.3, 300.0],
+]
+
 # scan flops and the top's chains 32 to 36 are added in the layout, and the RTL ties those outputs low
 [[inserted]]
 hold = { scan_en = 0 }
