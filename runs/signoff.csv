@@ -1,0 +1,15 @@
+name,figure,value
+port_slice,bench_burst_cycles,8
+port_slice,bench_latency_cycles,10
+port_slice,cell_area_um2,6399.16
+port_slice,core_area_um2,10076.5
+port_slice,die_area_um2,10542.4
+port_slice,excepted_endpoints,20
+port_slice,exceptions,6
+port_slice,hold_slack_ns,0.009004
+port_slice,period_ns,0.943
+port_slice,power_mw,11.6336
+port_slice,setup_slack_ns,0.020355
+port_slice,synth_cells,28240
+port_slice,timed_endpoints,40424
+port_slice,wire_length_um,240731
