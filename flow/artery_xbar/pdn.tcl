@@ -18,11 +18,12 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $rail_cut_pitch -max_columns 2
 
-# M8 straps over the slices
+# M8 straps over the slices. A stack down to the slice's M5 pins takes the strap's full height on
+# M6 unless its rows are limited, and M6 allows 0.64 um at most across its direction (M6.W.2).
 define_pdn_grid -name slices -voltage_domains Core -macro -cells port_slice
 add_pdn_stripe -grid slices -layer M8 -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset $slice_strap_offset
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $block_cut_pitch
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $block_cut_pitch -max_rows 2
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch $block_cut_pitch
 
 pdngen
