@@ -75,9 +75,10 @@ set allocator_patterns {g_output*u_request_arbiter* g_output*u_response_arbiter*
 set allocator_uncertainty 108
 set route_iterations 64
 
-# repair after routing: drivers sized up below Liberty's 320 ps, and hold kept with a small reserve
-set routed_slew_limit 300
-set routed_hold_margin 5
+# repair after routing: drivers sized up below Liberty's 320 ps, and hold kept with a reserve for
+# the difference between this extraction and sign-off's (-4.4 ps at FF on scan inputs in run t20)
+set routed_slew_limit 280
+set routed_hold_margin 10
 set routed_setup_margin 25
 
 # fill: decaps where they fit, plain fillers in the rest, each in the threshold voltage of its
