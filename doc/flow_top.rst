@@ -337,28 +337,101 @@ drawn view and stay empty cells.
 Results after routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-Slices by the views written from the routed slice; extracted parasitics.
-Figures at the top rest on the slice's abstract, so they are estimates, and
-the slice's own paths are not in them.
+Whole sign-off run t20 and, for the layout of the present flow, run t21
+(``--only slack,electrical,ir``). Slack at the top rests on the slice's
+abstract; flat timing covers the slices' own paths.
 
-==================================== ==================================
-figure                               value
-==================================== ==================================
-cells (taps and fill excluded)       46,627 (34,117 placed)
-SLVT share                           7.4 %
-mean clock arrival, top registers    587.7 ps (SS)
-router markers, wiring faults        0, 0
-flow WNS / TNS (SS)                  -9.7 ps / -42.1 ps
-flow worst hold                      -10.2 ps
-sign-off setup, func SS              -9.3 ps, 6 of 17,929 endpoints
-sign-off hold, func SS / FF          -6.5 ps / -1.5 ps
-sign-off removal, shift SS           -49.6 ps at the fabric reset synchronizer
-==================================== ==================================
+==================================== ================= =================
+figure                               t20               t21
+==================================== ================= =================
+cells (taps and fill excluded)       42,445            47,456
+SLVT share                           18.4 %            14.8 %
+router markers, wiring faults        0, 0              0, 0
+sign-off setup, func SS              +28.4 ps          +25.8 ps
+sign-off hold, worst corner          -4.4 ps (FF)      +1.5 ps
+slew misses                          1 (321.6 ps)      0
+static IR drop, VDD / VSS            1.94 % / 3.20 %   1.13 % / 1.06 %
+DRC, LVS                             0, clean          not run
+flat timing, setup / hold            +20.5 / -4.3 ps   not run
+allocator endpoints, flat at SS      +113.2 ps         not run
+==================================== ================= =================
 
-Every setup and hold miss at the ports ends at a slice's AXI ready or valid
-input (``s_axi_rready``, ``m_axi_rvalid``, ``s_axi_wvalid``). The slice's view
-asks up to 180 ps of hold there, and the setup and hold window that its model
-leaves for a port at 425 ps is narrower than the top's clock tree spreads
-under the 5 % derates. The removal miss in shift comes from ``rst_n`` at a
-minimum delay of 0 into the clear pins of the fabric reset synchronizer,
-which the shift constraints still time.
+The hold misses of t20 are scan shifts between neighbouring queue
+registers, the slew miss a spine net behind a BUFx12, and the VSS drop came
+from stacks into the slices' supply pins with two rows of cuts; the flow was
+changed for each before t21. The run records give the detail.
+
+Flat timing
+-----------
+
+The slice's abstract leaves the slice's own paths out of the top's timing, so
+the top is also timed flat. The top's final netlist is linked with the slice's
+final netlist for all eight instances, the extracted parasitics of each level
+are read (the slice's under ``u_slice0`` to ``u_slice7``), and the top's
+constraints of the mode are read with clocks propagated, so that the port
+delays count from the mean clock arrival over the registers of both levels. A
+session holds one mode and one corner with that corner's cells and register
+file views, which gives four sessions: ``func`` and ``shift`` at SS and FF.
+
+=========== ============ ================================================================
+check       sessions     fails when
+=========== ============ ================================================================
+parasitics  all          a driver with loads has no parasitics or has them in part
+setup, hold all          the worst slack over all path groups, recovery and removal
+                         included, is below 0
+allocator   func, SS     the worst setup slack at the allocator's registers is below 80 ps
+link clocks all          the two sides of one slice's links differ in clock arrival by
+                         more than the limit
+=========== ============ ================================================================
+
+The allocator's registers are the lock, lock source, pointer and last source
+of each class arbiter and the credit counts of each output
+(``u_request_arbiter``, ``u_response_arbiter`` and ``u_credits`` under
+``g_output*``). The check fails if no register matches these names.
+
+The link registers of a slice are found by tracing from its ``lo_*`` and
+``li_*`` pins in both directions. The slice side holds the slice's registers on
+these paths and the top side the top's registers at the other end. Each
+register's clock arrival is taken midway between early and late, and the mean
+arrivals of the two sides must lie within the larger of 5% of the ``clk``
+period and 30 ps, the limit that sign-off's clocks check sets for port
+registers on ASAP7 (47.2 ps in ``func``, 500 ps in ``shift``).
+
+``make flat-timing`` runs the four sessions (about 25 s and 2 GB each) from
+the final netlists and SPEF of both levels' sign-off runs. Each session writes
+``build/flat/MODE_CORNER.rpt`` and a row of ``build/flat/summary.txt``, and the
+target fails if a session fails or cannot run. ``make flat-timing-case`` runs
+three bad inputs in ``func`` at SS, each of which must fail with the lines of
+its expected file in ``tests/cases/flat_timing``: ``u_slice5`` read with the
+parasitics of its clock net alone, ``clk`` at 800 ps, and every cell of
+``u_slice2`` at twice its delay.
+
+Targets outside sign-off
+------------------------
+
+Some targets of the specification span both levels or rest on the floorplan,
+so the sign-off command does not measure them. ``scripts/check_targets``
+(``make check-targets``) reads each level's whole sign-off run (its report,
+final DEF and the node voltages of the static IR analysis) and the
+partition's floorplan log. It prints a ``pass:`` or ``FAIL:`` line for each
+figure and exits with 1 when a target is missed, or with 2 when an input is
+missing or cannot be read.
+
+===================== ================================================= ==================
+target                figure                                            limit
+===================== ================================================= ==================
+partition outline     die height over width                             2 within 1%
+starting utilization  synthesized cell and macro area over core         55.5% to 58%
+SLVT share            SLVT cells over standard cells, without fill,     at most 32%
+                      decap and taps, per level and for the design
+placed cells          top plus eight partitions                         193,000 within 15%
+register files        eight partitions plus the top                     exactly 32
+static IR drop        partition's worst drop plus the top's, per rail   at most 3% of the
+                                                                        supply
+===================== ================================================= ==================
+
+Each level's drop is also held to its own share in its limits file. The
+utilization is taken only from a floorplan log whose core area equals the
+run's. ``make check-targets-case`` runs the script on the hand-made runs in
+``tests/cases/check_targets``, which miss every target, and passes only when
+each expected failure is printed.

@@ -2,12 +2,15 @@ Runs
 ====
 
 One row per run that reached a checkpoint. Slack is at the slow corner (SS,
-0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty; at placement the
-clocks are ideal and the parasitics are estimated from placement. Overflow is
+0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, and hold is the
+worst over the corners that the run timed; at placement the clocks are ideal
+and the parasitics are estimated from placement. Rows marked *flow* give the
+layout flow's own timing after extraction, the others sign-off's. Overflow is
 the global placer's final density overflow at placement and the global
 router's at routing; DRC counts the router's markers after routing and the
 sign-off deck's violations where sign-off ran. Area is the standard-cell area
-without macros.
+without macros, taps and fill, as sign-off reports it; the first runs did not
+keep it.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +24,7 @@ without macros.
      - overflow
      - DRC
      - cells
+     - area (um2)
      - record
    * - s1
      - port_slice
@@ -31,6 +35,7 @@ without macros.
      - n/a
      - not run
      - 39,884
+     - not kept
      - :doc:`slice_placement`
    * - s2
      - port_slice
@@ -41,6 +46,7 @@ without macros.
      - n/a
      - not run
      - 41,499
+     - not kept
      - :doc:`slice_placement`
    * - s3
      - port_slice
@@ -51,6 +57,7 @@ without macros.
      - 0.099
      - not run
      - 39,451
+     - not kept
      - :doc:`slice_placement`
    * - s4
      - port_slice
@@ -61,6 +68,7 @@ without macros.
      - 0.099
      - not run
      - 39,816
+     - not kept
      - :doc:`slice_placement`
    * - t1
      - artery_xbar
@@ -71,6 +79,7 @@ without macros.
      - n/a
      - not run
      - 38,892
+     - not kept
      - :doc:`top_placement`
    * - t3
      - artery_xbar
@@ -81,6 +90,7 @@ without macros.
      - n/a
      - not run
      - 34,872
+     - not kept
      - :doc:`top_placement`
    * - t6
      - artery_xbar
@@ -91,6 +101,7 @@ without macros.
      - n/a
      - not run
      - 35,236
+     - not kept
      - :doc:`top_placement`
    * - t13
      - artery_xbar
@@ -101,6 +112,7 @@ without macros.
      - n/a
      - not run
      - 36,316
+     - not kept
      - :doc:`top_placement`
    * - s5
      - port_slice
@@ -111,6 +123,7 @@ without macros.
      - 0
      - 0
      - 44,121
+     - not kept
      - :doc:`slice_signoff_first_run`
    * - s6
      - port_slice
@@ -121,6 +134,7 @@ without macros.
      - 0
      - 0
      - 38,047
+     - not kept
      - :doc:`slice_signoff_second_run`
    * - s7
      - port_slice
@@ -131,6 +145,7 @@ without macros.
      - 0
      - 0
      - 36,140
+     - not kept
      - :doc:`slice_signoff_second_run`
    * - t14
      - artery_xbar
@@ -141,4 +156,104 @@ without macros.
      - 0
      - not run
      - 46,627
+     - not kept
      - :doc:`top_slice_clock_alignment`
+   * - s8
+     - port_slice
+     - whole sign-off, 56% outline
+     - +24.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 37,281
+     - 6,500
+     - :doc:`slice_signoff_third_run`
+   * - s10
+     - port_slice
+     - whole sign-off, SIGNOFF PASS
+     - +20.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,024
+     - 6,399
+     - :doc:`slice_signoff_whole`
+   * - t15
+     - artery_xbar
+     - routed (flow)
+     - +20.7
+     - 0
+     - +5.3
+     - 0
+     - 0 (router)
+     - 50,363
+     - not kept
+     - :doc:`top_route_repair`
+   * - t16
+     - artery_xbar
+     - routed (flow)
+     - +24.0
+     - 0
+     - -3.3
+     - 0
+     - 0 (router)
+     - 41,829
+     - not kept
+     - :doc:`top_route_repair`
+   * - t17
+     - artery_xbar
+     - routed, repaired (flow)
+     - +42.7
+     - 0
+     - +5.1
+     - 0
+     - 0 (router)
+     - 45,907
+     - not kept
+     - :doc:`top_route_repair`
+   * - t18
+     - artery_xbar
+     - routed, repaired (flow)
+     - +17.6
+     - 0
+     - +4.7
+     - 0
+     - 0 (router)
+     - 42,531
+     - 6,158
+     - :doc:`top_route_repair`
+   * - t19
+     - artery_xbar
+     - whole sign-off on t18
+     - +23.2
+     - 0
+     - +4.0
+     - 0
+     - 795
+     - 42,531
+     - 6,158
+     - :doc:`top_signoff_whole`
+   * - t20
+     - artery_xbar
+     - whole sign-off
+     - +28.4
+     - 0
+     - -4.4
+     - 0
+     - 0
+     - 42,445
+     - 6,236
+     - :doc:`top_signoff_whole`
+   * - t21
+     - artery_xbar
+     - sign-off slack, electrical, ir
+     - +25.8
+     - 0
+     - +1.5
+     - 0
+     - not run
+     - 47,456
+     - not kept
+     - :doc:`top_signoff_whole`
