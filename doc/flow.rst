@@ -202,7 +202,14 @@ count. Chain k runs from ``scan_in[k]`` north through the west half of its
 column and back south through the east half to ``scan_out[k]``, so both ends
 lie near the south edge. The RTL ties ``scan_out`` to 0: the tie cell is
 removed and the port buffer is kept. ``scan_en`` gets its buffer tree in the
-placement stage.
+placement stage. The layout timer gives a net under case analysis no real
+slew, so every slew and load repair of the flow runs with ``scan_en`` and
+``test_mode`` free and holds them at 0 again afterwards; sign-off had found
+ten pins of the ``scan_en`` tree at 355 ps when they were held (run s8).
+
+Inputs get the placement stage's default port buffers and outputs BUFx4,
+because the outputs drive the top's long wires to the spine centre and the
+die edge.
 
 
 Budgets
