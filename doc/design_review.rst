@@ -166,9 +166,10 @@ specification after the link and allocator changes of rows R21 to R24.
    * - R25
      - The top's IR analysis saw the slices as abstracts with no current.
      - moderate
-     - Sign-off charges each slice instance with its own run's power; the
-       project's IR check fails if a slice draws none.
-     - sign-off configuration; the top's IR run is listed open
+     - Sign-off charges each slice instance with its own run's power, fed at
+       the SoC's bump points.
+     - whole run t20 (top 98.2 mW with the slices, VSS 3.20%, listed open);
+       partial run t21 (1.13% and 1.06%)
    * - R26
      - A full-rate read stream through B's outbound buffer took every write
        slot, and B's own write never entered.
