@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and
 who had only the requirements and the plan. Each row is a fault shown with a
 failing case, the fix now in the specification, and the test or run that covers
 it. Rows R1 to R20 come from the review of the first plan, rows R21 to R26 from a
-second review of the plan, and rows from N1 on from the review of the
-specification after the link and allocator changes of rows R21 to R24.
+second review of the plan, rows from N1 on from the review of the
+specification after the link and allocator changes of rows R21 to R24, and rows
+E1 to E7 from the review of the ECO revision's rules.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +290,82 @@ specification after the link and allocator changes of rows R21 to R24.
      - moderate
      - A refusal leaves pointer, lock and last source unchanged.
      - pipeline model and its broken variant 3
+   * - E1
+     - Port 3 won output 0 by override, then ``URGENT`` was changed to port 5.
+       The history bit still held port 3's win, so ports 5 and 6 arriving
+       together got 6 first, although 5 had not won the previous boundary.
+     - serious
+     - The history bit of an output is decoded from the source of its latest
+       request-class grant, which the arbiter already keeps, for the port now
+       in bits 3:0. It therefore records whether that port won the previous
+       boundary, with the enable set or clear, and stays right when bits 3:0
+       change.
+     - ECO bench ``test=urgent_port_change`` (5 first) and
+       ``test=urgent_same_value`` (5 before 3); not run yet
+   * - E2
+     - With ``URGENT`` = 0x13 and ports 3 and 5 waiting on output 0, port 3
+       won by override and again by round robin, against the plan's claim that
+       it never wins two in a row. Reading "any other grant" as any round-robin
+       grant let it win three in a row.
+     - serious
+     - An override leaves the pointer, and a round-robin grant moves it past
+       the winner, also past the urgent port. The claim is replaced by three
+       bounds that hold while ``URGENT`` is unchanged: at most two urgent wins
+       in a row while another input waits, never two grants in a row to others
+       while the urgent port waits, and every other input granted within 16
+       grants (8 in the base revision).
+     - ECO bench ``test=urgent_share_two`` (3 3 5 3 3 5) and
+       ``test=urgent_share_three`` (3 3 5 3 6), and the bounds asserted in the
+       random test with ``URGENT`` enabled; not run yet
+   * - E3
+     - The boundary was undefined. Read as "lock register clear" it seemed to
+       exclude the no-bubble grant after a burst, so the override never applied
+       under back-to-back traffic. Counting idle cycles as boundaries let a port
+       win again after 1000 idle cycles.
+     - serious
+     - The rule is evaluated in every cycle in which the request class can
+       take a grant, which includes the grant that follows a burst with no
+       bubble. A boundary is such a cycle with a grant. Idle cycles and cycles
+       stopped on credits or room leave the history bit and the pointer.
+     - ECO bench ``test=urgent_back_to_back`` and ``test=urgent_after_idle``
+       (5, then 3); not run yet
+   * - E4
+     - The turn stopped at port 5's 16-beat write for want of credits. Whether
+       the urgent port 7, arriving later with a 1-beat write, was granted at
+       once or waited behind 5 was not stated, for the base turn either.
+     - serious
+     - The turn is chosen anew in every cycle, in both revisions. If the
+       credits or the room do not cover the chosen request, nothing is granted
+       in that cycle and the pointer and history bit keep their values.
+     - ECO bench ``test=urgent_credit_stall`` (7 before 5, then bit 4 cleared
+       during a stalled override); not run yet
+   * - E5
+     - An ``URGENT`` write under saturated traffic crosses for 20 to 60
+       ``clk`` cycles, and nothing said which grants use the new value.
+     - moderate
+     - The allocator applies the write in one cycle to every output. Grants
+       after the APB access completes use the new value, grants before
+       ``apb_psel`` rises the old one, and grants in between either, never a
+       mix of two writes.
+     - ECO bench ``test=urgent_write_under_traffic``; not run yet
+   * - E6
+     - The interface document still had ``URGENT`` read-only, with no PSLVERR
+       case, bits 31:5 or reset rule, and its "order is free" row passed a
+       design with the override removed.
+     - serious
+     - The interface document has an ECO subsection for ``URGENT``, ECO rows in
+       the reset table and a "where requests meet" row with the bounds of E2.
+     - ECO bench ``test=urgent_register`` and ``test=urgent_resets``, and the
+       row asserted in the random test; not run yet
+   * - E7
+     - The plan added 13 flops against the 14 of the requirements with no
+       reason, and did not say where they join the scan chains.
+     - moderate
+     - The history comes from the last-source register of each arbiter, so
+       the change adds only the 5 flops of ``URGENT``. Output 8 has no
+       request-class arbiter, because no region can target port 8. The flops
+       join chains 32 to 35, and the layout ECO reports which chain each
+       joins.
+     - added-flop count of 5 in the ECO sign-off, scan shift simulation of
+       chains 32 to 35 in the ECO netlist, and ECO bench ``test=urgent_port8``;
+       not run yet

@@ -148,6 +148,36 @@ request whose address handshake comes before the access completes uses the old
 or the new value. Base, limit and control are separate writes, so software
 disables a region before it changes it.
 
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision differs from the base revision in ``URGENT`` alone. Every
+other register is as above.
+
+======= ================= ====== ==== =================================================
+offset  name              access side description
+======= ================= ====== ==== =================================================
+0x00C   ``URGENT``        RW     clk  bits 3:0 urgent port ``u``, bit 4 enable; reset 0
+                                      under ``rst_n``, kept through ``presetn``; bits
+                                      31:5 are ignored on a write and read as 0
+======= ================= ====== ==== =================================================
+
+A read returns the register. ``apb_pstrb`` is ignored, as for every register.
+A write of ``URGENT`` whose bits 3:0 exceed 8 completes with PSLVERR and changes
+nothing, whatever bit 4 holds.
+
+With the enable set, a request from ``u`` takes the next request-class grant
+of any output that it requests, unless ``u`` won the previous request-class
+grant of that output. Whether ``u`` won it is read from the source of that
+grant, which the output keeps, so it holds with the enable set or clear and
+follows a write that changes bits 3:0 at once. The outcome at the ports is
+given in "Where requests meet".
+
+An ``URGENT`` write is applied by the allocator in one ``clk`` cycle, to every
+output at once. A grant after the APB access completes uses the new value,
+and a grant before ``apb_psel`` rises uses the old one. A grant in between uses
+one or the other, never the port of one write with the enable of another.
+
 
 Address decoding
 ----------------
@@ -227,6 +257,14 @@ region reprogrammed under traffic             see Registers: old or new target, 
 APB access during a fabric reset              PSLVERR; STATUS bit 0 reads 1; ``SCRATCH``,
                                               ``ID`` and ``STATUS`` still answer OKAY
 AHB transfer and AXI request to one address   the order between them at the target is free
+ECO revision, ``URGENT`` enabled for port u   while u and other sources keep writes (or
+                                              reads) waiting for one subordinate and
+                                              ``URGENT`` is unchanged, no two requests in a
+                                              row on its m_axi come from sources other
+                                              than u, at most two in a row come from u,
+                                              and every waiting source is issued within
+                                              16 requests (8 in the base revision); the
+                                              order is otherwise free
 ============================================= =============================================
 
 
@@ -263,6 +301,11 @@ reset alone      effect
                  returns to 0. The region table and the fabric keep running. A
                  write that is crossing when ``presetn`` asserts is applied whole
                  or not at all.
+``rst_n``, ECO   in the ECO revision, ``URGENT`` and the source of each output's
+                 latest grant also clear, so the grants are those of the base
+                 revision until ``URGENT`` is written.
+``presetn``, ECO in the ECO revision, ``URGENT`` and the sources of the latest
+                 grants keep their values, and the urgent rule keeps running.
 ================ ===================================================================
 
 Every AXI valid and ready output falls as soon as ``rst_n`` asserts, and
