@@ -9,9 +9,14 @@ set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 set_wire_rc -clock -layer $clock_wire_layer
 read_guides $::env(FLOW_GUIDES)
 
-# timing and limits on the extracted wires
+# timing and limits on the extracted wires, the one extraction read into each corner on its own
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_parasitics
+set spef [file rootname $::env(FLOW_OUT)].spef
+write_spef $spef
+foreach corner $corners {
+    read_spef -corner [string tolower $corner] $spef
+}
 report_stage repair_routed_initial extracted
 set places [pin_places]
 
@@ -21,10 +26,11 @@ global_route -start_incremental
 set resized [upsize_slew_drivers $routed_slew_limit $::env(FLOW_REPORTS)/repair_routed.slew]
 puts "repair: $resized drivers sized up for slew"
 
-# This extraction puts the top's mean clock arrival about 65 ps earlier at SS than sign-off's
-# (460 against 525 ps, run t16), and the port delays count from it. Paths from the ports therefore
-# read short for hold and long for setup here, so their hold is left as it is and setup is
-# repaired with a margin.
+# The port delays count from the mean clock arrival, which this session and sign-off place
+# differently (65 ps apart at SS in run t16), so hold from the ports is left to sign-off. This
+# extraction also reads the clock trunks with up to 7% less capacitance than sign-off's: the same
+# timer on t21 gave the worst hold at FF as +9.6 ps here and +1.5 ps with sign-off's parasitics,
+# and the hold margin covers that.
 set_false_path -hold -from [all_inputs]
 repair_timing -hold -hold_margin $routed_hold_margin -few_cells -skip_last_gasp
 repair_timing -setup -setup_margin $routed_setup_margin -few_cells -skip_last_gasp
