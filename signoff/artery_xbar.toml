@@ -1,6 +1,12 @@
 include = "signoff/artery_xbar.limits.toml"
 design = "designs/artery_xbar.json"
 
+# The timing audit searches from each of the 2,751 input ports on its own, twice (before and after
+# the exceptions), at about 1.1 s a search on the routed top and slowly rising (run t20, and a timed
+# session on its database: 0.7 s at the first ports, 1.2 s after 300). That is about two hours
+# against a 20-minute time-out, so every time-out here is ten times the default.
+patience = 10
+
 [files]
 synth = "build/flow/artery_xbar/synth/artery_xbar.v"
 def = "build/artery_xbar/artery_xbar.final.def"
