@@ -15,11 +15,11 @@ for step_name in $steps; do
     slice_layout)
       step "$step_name" make gds ;;
     slice_signoff)
-      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/port_slice.toml -j "$jobs" --out build/signoff/port_slice ;;
+      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/port_slice.toml -j "$jobs" --record --out build/signoff/port_slice ;;
     top_layout)
       step "$step_name" make top-gds abstract ;;
     top_signoff)
-      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar.toml -j "$jobs" --out build/signoff/artery_xbar ;;
+      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar.toml -j "$jobs" --record --out build/signoff/artery_xbar ;;
     flat_timing)
       step "$step_name" make flat-timing ;;
     targets)
