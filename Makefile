@@ -13,6 +13,8 @@ include scripts/scan_shift.mk
 include scripts/flat_timing.mk
 include scripts/xcheck_case.mk
 include scripts/check_targets.mk
+include eco/eco.mk
+include flow/eco_layout.mk
 include flow/handoff.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff

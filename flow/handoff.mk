@@ -3,14 +3,21 @@
 HANDOFF := $(BUILD)/handoff
 SLICE_SPEF := $(SLICE)/port_slice.spef
 TOP_SPEF := $(TOP)/artery_xbar.spef
+ECO_SPEF = $(ECO_TOP)/artery_xbar.spef
 
-.PHONY: handoff
+.PHONY: handoff handoff-urgent
 
 # one extraction of each routed level, since the kit has one set of rules for every corner
 $(SLICE_SPEF): $(SLICE_FINAL_ODB) flow/common/spef.tcl
 	@echo "parasitics: port_slice"
 	@$(SLICE_ENV) FLOW_LOAD=$(ROOT)/flow/common/load.tcl FLOW_IN=$(SLICE_FINAL_ODB) FLOW_OUT=$@.partial \
 		$(call pnr_stage,flow/common/spef.tcl,$(SLICE)/logs/spef.log)
+	@mv $@.partial $@
+
+$(ECO_SPEF): $(ECO_FINAL_ODB) flow/common/spef.tcl
+	@echo "parasitics: artery_xbar, urgent-port revision"
+	@$(TOP_ENV) FLOW_LOAD=$(ROOT)/flow/artery_xbar/load.tcl FLOW_IN=$(ECO_FINAL_ODB) FLOW_OUT=$@.partial \
+		$(call pnr_stage,flow/common/spef.tcl,$(ECO_TOP)/logs/spef.log)
 	@mv $@.partial $@
 
 $(TOP_SPEF): $(TOP_FINAL_ODB) flow/common/spef.tcl
@@ -30,6 +37,13 @@ HANDOFF_FILES := \
 	spef/artery_xbar.spef:$(TOP_SPEF) \
 	$(foreach level,port_slice artery_xbar,$(foreach mode,func shift,sdc/$(level)_$(mode).sdc:constraints/$(level)/$(mode).sdc))
 
+# the urgent-port revision's top, beside the base's partition views
+HANDOFF_URGENT_FILES := \
+	gds/artery_xbar.gds:$(ECO_GDS) \
+	netlist/artery_xbar.v:$(ECO_FINAL_NETLIST) \
+	spef/artery_xbar.spef:$(ECO_SPEF) \
+	$(foreach mode,func shift,sdc/artery_xbar_$(mode).sdc:constraints/artery_xbar/$(mode).sdc)
+
 handoff: $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair))))
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@for pair in $(HANDOFF_FILES); do \
@@ -37,3 +51,11 @@ handoff: $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair))))
 	done
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF):"; sed 's/^[0-9a-f]* *//' $(HANDOFF)/SHA256SUMS
+
+handoff-urgent: $(foreach pair,$(HANDOFF_URGENT_FILES),$(lastword $(subst :, ,$(pair))))
+	@rm -rf $(HANDOFF)/urgent && mkdir -p $(HANDOFF)/urgent
+	@for pair in $(HANDOFF_URGENT_FILES); do \
+		mkdir -p $(HANDOFF)/urgent/$$(dirname $${pair%%:*}) && cp $${pair#*:} $(HANDOFF)/urgent/$${pair%%:*} || exit 1; \
+	done
+	@cd $(HANDOFF)/urgent && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off views of the urgent-port revision in $(HANDOFF)/urgent:"; sed 's/^[0-9a-f]* *//' $(HANDOFF)/urgent/SHA256SUMS
