@@ -257,3 +257,58 @@ keep it.
      - 47,456
      - not kept
      - :doc:`top_signoff_whole`
+   * - t22
+     - artery_xbar
+     - flow to GDS, rows over the slice bands; sign-off placement
+     - +4.3 *flow*
+     - 0
+     - +9.6 *flow*
+     - 0
+     - 0
+     - 47,456
+     - 6,617
+     - :doc:`top_placement_check`
+   * - s11
+     - port_slice
+     - sign-off, whole (make signoff, clean)
+     - +20.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,024
+     - 6,399
+     - :doc:`make_signoff_clean`
+   * - t23
+     - artery_xbar
+     - sign-off, whole (make signoff, clean)
+     - +25.8
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 47,456
+     - 6,617
+     - :doc:`make_signoff_clean`
+   * - e5
+     - artery_xbar, urgent-port revision
+     - scripted change of t22, routed
+     - -768.4 *flow*
+     - -981,909
+     - +5.6 *flow*
+     - 0
+     - 0
+     - +346
+     - not kept
+     - :doc:`eco_urgent_layout`
+   * - e10
+     - artery_xbar, urgent-port revision
+     - scripted change of t22, routed
+     - -1,832.0 *flow*
+     - -2,534,838
+     - +6.5 *flow*
+     - 0
+     - 0
+     - +281
+     - not kept
+     - :doc:`eco_urgent_layout`

@@ -1,15 +1,19 @@
 name,figure,value
 artery_xbar,bench_burst_cycles,8
 artery_xbar,bench_latency_cycles,10
-artery_xbar,cell_area_um2,6236.04
+artery_xbar,cell_area_um2,6616.51
 artery_xbar,core_area_um2,104640
 artery_xbar,die_area_um2,104640
-artery_xbar,hold_slack_ns,-0.004369
+artery_xbar,excepted_endpoints,701
+artery_xbar,exceptions,17
+artery_xbar,hold_slack_ns,0.001475
+artery_xbar,max_delays_ns,10.943
 artery_xbar,period_ns,0.943
-artery_xbar,power_mw,98.1805
-artery_xbar,setup_slack_ns,0.028383
+artery_xbar,power_mw,98.1542
+artery_xbar,setup_slack_ns,0.025788
 artery_xbar,synth_cells,25222
-artery_xbar,wire_length_um,441596
+artery_xbar,timed_endpoints,41215
+artery_xbar,wire_length_um,449544
 port_slice,bench_burst_cycles,8
 port_slice,bench_latency_cycles,10
 port_slice,cell_area_um2,6399.16
