@@ -28,6 +28,11 @@ estimate_parasitics -placement
 # its earliest registers (min_clock_tree_path) near the top's mean at the slow corner.
 set added [align_slice_clocks $::env(FLOW_BLOCK_VIEWS)/port_slice_ss.lib $slice_clock_buffer $slice_clock_lead]
 puts "clock tree: buffers ahead of the slices' clock pins: $added"
+
+# The bridge sits at the west edge, next to the clock's entry, so its port registers are
+# clocked up to 87 ps before the mean that the AHB port delays count from (run t23).
+set added [align_port_registers $port_register_ports $slice_clock_buffer $port_register_lead]
+puts "clock tree: buffers ahead of early port registers: $added"
 report_clock_skew -digits 1 > $::env(FLOW_REPORTS)/cts.skew
 report_clock_latency -digits 1 >> $::env(FLOW_REPORTS)/cts.skew
 

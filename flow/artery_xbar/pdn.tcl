@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $rail_cut_pitch -max_colum
 # M6 unless its rows are limited, and M6 allows 0.64 um at most across its direction (M6.W.2).
 define_pdn_grid -name slices -voltage_domains Core -macro -cells port_slice
 add_pdn_stripe -grid slices -layer M8 -width $strap_width -spacing $strap_spacing \
-    -pitch $strap_pitch -offset $slice_strap_offset
+    -pitch $slice_strap_pitch -offset $slice_strap_offset
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $block_cut_pitch -max_rows 4
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch $block_cut_pitch
 

@@ -206,6 +206,72 @@ proc align_slice_clocks {view buffer lead} {
     return $added
 }
 
+# Registers that take a port's data or drive a port must be clocked near the mean arrival that
+# the port delays count from. Each clock leaf that feeds such registers early gets buffers ahead
+# of those registers' clock pins, one at a time, until their mean comes within the given lead.
+proc port_registers {ports clock} {
+    set inputs [get_ports -quiet -filter "direction == input" $ports]
+    set outputs [get_ports -quiet -filter "direction == output" $ports]
+    set pins {}
+    if {[llength $inputs]} {
+        foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+            lappend pins $pin
+        }
+    }
+    if {[llength $outputs]} {
+        foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+            lappend pins $pin
+        }
+    }
+    set registers {}
+    foreach pin $pins {
+        set inst [$::block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} {
+            continue
+        }
+        dict set registers [$inst getName] $inst
+    }
+    return [dict values $registers]
+}
+
+proc align_port_registers {ports buffer lead} {
+    set mean [mean_clock_arrival clk ss]
+    set leaves {}
+    foreach inst [port_registers $ports clk] {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set added 0
+    dict for {leaf insts} $leaves {
+        set pins [lmap inst $insts {get_pins [$inst getName]/CLK}]
+        for {set round 0} {$round < 6} {incr round} {
+            set sum 0.0
+            foreach pin $pins {
+                set sum [expr {$sum + [clock_pin_arrival [get_full_name $pin] ss]}]
+            }
+            if {$sum / [llength $pins] >= $mean - $lead} {
+                break
+            }
+            set cell [insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name port_clock -net_name port_clock]
+            set inst [$::block findInst [get_full_name $cell]]
+            lassign [$inst getLocation] x y
+            foreach region [$::block getRegions] {
+                foreach box [$region getBoundaries] {
+                    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                        [$::block findGroup [$region getName]] addInst $inst
+                    }
+                }
+            }
+            estimate_parasitics -placement
+            incr added
+        }
+    }
+    return $added
+}
+
 # the reserve holds only in this session's timing, never in the constraints that sign-off reads
 proc reserve_allocator_slack {} {
     set clock_pins [get_pins -quiet [lmap pattern $::allocator_patterns {string cat $pattern /CLK}]]

@@ -25,9 +25,12 @@ set strap_width 1.6
 set strap_spacing 1.0
 set strap_pitch 10.8
 set rail_cut_pitch 0.114
-# The slice is 14.25 strap pitches tall. At a quarter pitch the last M8 pair lay on the slice's
-# spine edge and met the first row's rail stacks, so the straps start half a pitch in.
-set slice_strap_offset 5.4
+# M8 over the slices at half the M9 pitch. The south slices draw VSS from one column of bumps
+# (run t23: 3.06% at u_slice6 with a 10.8 um pitch), and M8 is capped at 2 um wide, so the
+# straps are doubled instead of widened. The last pair ends 3.3 um short of the slice's spine
+# edge, clear of the first row's rail stacks.
+set slice_strap_pitch 5.4
+set slice_strap_offset 2.7
 set block_cut_pitch 0.114
 
 # scan
@@ -56,6 +59,11 @@ set slice_clock_buffer BUFx2_ASAP7_75t_L
 # come from ports timed at the mean with a minimum delay of 0, and must hold against the slice's
 # longer, late-derated clock path.
 set slice_clock_lead 25
+
+# registers at the AHB-Lite ports are clocked within this much of the mean, against the
+# specification's 5% of the period
+set port_register_ports {ahb_*}
+set port_register_lead 20
 
 # scan_en must reach the scan flops through a buffer tree: more loads on one net than this mean
 # the tree is missing
