@@ -47,7 +47,8 @@ e8    reset in the turn                       413     0     1,828 left    n/a   
 e9    no drivers for the new nets             281     0     1,398 left    n/a        not run
 e10   two sites of room around new cells      281     0     clean         -1,832.0   1,159 registers differ
 e11   reset on the hold alone                 297     0     2,576 left    n/a        not run
-e12   three sites of room, up to 8 routes     297     0     see below     see below  see below
+e12   three sites of room, up to 8 routes     297     0     378 left,     n/a        not run
+                                                                  stopped
 ===== ======================================= ======= ===== ============= ========== ===================================
 
 The "moved" cells of e1 to e4 were twins whose origin shifted with their width;
@@ -65,7 +66,9 @@ Diagnosis
 Every failed route left its violations in one 20 um window of the spine's
 centre region (180 to 200 um by 160 to 180 um), where the allocator's pointer
 and grant logic is packed and the new cells land beside the pins they take.
-Room around the new cells (e10, e12) moves them and their wires apart.
+Room around the new cells (e10, e12) moves them and their wires apart: e10
+routed clean in one pass, while e12, with 16 more cells, still had 693
+violations after its third route and 378 in the fourth when it was stopped.
 
 Timing does not close by a wide margin. The worst path of e5 runs from an
 ``URGENT`` flop through its decode, the select buffer, the wanted-output and
