@@ -84,8 +84,10 @@ set allocator_uncertainty 108
 set route_iterations 64
 
 # repair after routing: drivers sized up below Liberty's 320 ps, and hold kept with a reserve for
-# the difference between this extraction and sign-off's (-4.4 ps at FF on scan inputs in run t20)
-set routed_slew_limit 280
+# the difference between this extraction and sign-off's (-4.4 ps at FF on scan inputs in run t20).
+# Sign-off's extraction gives each cut its resistance and this one none, so a long net that
+# changes layers often reads slower there: 351 ps on load_slew13666/A in t24, under 280 here.
+set routed_slew_limit 240
 set routed_hold_margin 10
 set routed_setup_margin 25
 
