@@ -312,3 +312,25 @@ keep it.
      - +281
      - not kept
      - :doc:`eco_urgent_layout`
+   * - t24
+     - artery_xbar
+     - sign-off, whole, stopped after 30 minutes
+     - pass
+     - 0
+     - pass
+     - 0
+     - not run
+     - 42,425
+     - not kept
+     - :doc:`top_after_t23`
+   * - t26
+     - artery_xbar
+     - flow to GDS, slew buffering after routing (reverted)
+     - +17.0 *flow*
+     - 0
+     - -9.6 *flow*
+     - 0
+     - 0
+     - 42,562
+     - not kept
+     - :doc:`top_after_t23`

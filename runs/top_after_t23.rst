@@ -1,0 +1,54 @@
+Top after the clean run: VSS drop, port skew and one slew
+=========================================================
+
+Run t23 failed on the VSS drop (3.06%) and on the clock arrival at the AHB-Lite
+port registers (86.9 ps from the mean against 47.15 ps). Both were met by
+changes of the flow (commit 72044ed): M8 straps over the slices at half the M9
+pitch, and buffers ahead of the clock pins of early port registers at the
+tree stage. The rebuilt top is t24.
+
+t24
+---
+
+In the flow's timing the bridge's 110 port registers lie within 41.4 ps of the
+mean arrival (the latest, ``u_bridge.address[31]``, 41.4 ps after it). A partial
+run ``--only ir`` read
+
+::
+
+  pass drop/VDD 1.1144 % (at most 2), 7.8 mV at clkbuf_leaf_12_clk (203.607, 150.39)
+  pass drop/VSS 1.035 % (at most 2), 7.25 mV at clkbuf_leaf_31_clk (201.42, 150.66)
+
+but its power table gives every slice 0 W: a partial run, and a whole run
+whose partition run judged another copy of the partition's GDS, charge the
+slices with their Liberty view alone, which has no power. The same happened in
+t21's partial run, whose 1.06% on VSS was taken as a fix of t20's drop; only
+the clean run t23, where the partition's run judged the very GDS, counted the
+slices' 11.6 mW each. The VSS fix is therefore not judged yet.
+
+A whole run on t24 was stopped after its first half hour, when this was seen.
+It passed slack (39 of 39 items) and failed electrical on one pin:
+
+::
+
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst load_slew13666/A 0.3511 ns (at most 0.32)
+
+The net runs along the spine's north edge from ``load_slew13623`` (BUFx12) to
+``u_slice1`` and ``u_slice5`` (``cfg_wdata[16]``) and that buffer. The driver's
+own output slews 20 ps; the 351 ps come from the wire's resistance. The flow's
+extraction reads 382.6 ps at the same pin, so the flow sees the miss, but its
+slew repair after routing only sizes drivers up.
+
+t25 and t26
+-----------
+
+t25 lowered the repair's slew aim from 280 to 240 ps (commit 1d698bd). It sized
+60 drivers up instead of 23 and left the same pin at 351 ps in its whole run,
+as expected once the cause was known. t26 added buffering (``repair_design``)
+after the sizing: it inserted 132 buffers, then 525 hold buffers, and left two
+pins at 370 and 390 ps in the flow's extraction, because the new buffers' wires
+were routed no better. t26 was reverted.
+
+A whole run of t25 with its own partition run was started in a clean clone; its
+clock check judges the port registers.
