@@ -7,7 +7,9 @@ failing case, the fix now in the specification, and the test or run that covers
 it. Rows R1 to R20 come from the review of the first plan, rows R21 to R26 from a
 second review of the plan, rows from N1 on from the review of the
 specification after the link and allocator changes of rows R21 to R24, and rows
-E1 to E7 from the review of the ECO revision's rules.
+E1 to E7 from the review of the ECO revision's rules. Rows V1 to V4 are faults
+of the specification that verification found later: two mutants that survived
+sign-off's mutant check, a timing exception of the top and a bench check.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +303,7 @@ E1 to E7 from the review of the ECO revision's rules.
        boundary, with the enable set or clear, and stays right when bits 3:0
        change.
      - ECO bench ``test=urgent_port_change`` (5 first) and
-       ``test=urgent_same_value`` (5 before 3); not run yet
+       ``test=urgent_same_value`` (5 before 3); passes on the patched RTL (``make eco-bench``)
    * - E2
      - With ``URGENT`` = 0x13 and ports 3 and 5 waiting on output 0, port 3
        won by override and again by round robin, against the plan's claim that
@@ -316,7 +318,7 @@ E1 to E7 from the review of the ECO revision's rules.
        grants (8 in the base revision).
      - ECO bench ``test=urgent_share_two`` (3 3 5 3 3 5) and
        ``test=urgent_share_three`` (3 3 5 3 6), and the bounds asserted in the
-       random test with ``URGENT`` enabled; not run yet
+       random test with ``URGENT`` enabled; passes on the patched RTL (``make eco-bench``)
    * - E3
      - The boundary was undefined. Read as "lock register clear" it seemed to
        exclude the no-bubble grant after a burst, so the override never applied
@@ -328,7 +330,7 @@ E1 to E7 from the review of the ECO revision's rules.
        bubble. A boundary is such a cycle with a grant. Idle cycles and cycles
        stopped on credits or room leave the history bit and the pointer.
      - ECO bench ``test=urgent_back_to_back`` and ``test=urgent_after_idle``
-       (5, then 3); not run yet
+       (5, then 3); passes on the patched RTL (``make eco-bench``)
    * - E4
      - The turn stopped at port 5's 16-beat write for want of credits. Whether
        the urgent port 7, arriving later with a 1-beat write, was granted at
@@ -338,7 +340,7 @@ E1 to E7 from the review of the ECO revision's rules.
        credits or the room do not cover the chosen request, nothing is granted
        in that cycle and the pointer and history bit keep their values.
      - ECO bench ``test=urgent_credit_stall`` (7 before 5, then bit 4 cleared
-       during a stalled override); not run yet
+       during a stalled override); passes on the patched RTL (``make eco-bench``)
    * - E5
      - An ``URGENT`` write under saturated traffic crosses for 20 to 60
        ``clk`` cycles, and nothing said which grants use the new value.
@@ -347,7 +349,8 @@ E1 to E7 from the review of the ECO revision's rules.
        after the APB access completes use the new value, grants before
        ``apb_psel`` rises the old one, and grants in between either, never a
        mix of two writes.
-     - ECO bench ``test=urgent_write_under_traffic``; not run yet
+     - ECO bench ``test=urgent_write_under_traffic``; passes on the patched RTL
+       (``make eco-bench``)
    * - E6
      - The interface document still had ``URGENT`` read-only, with no PSLVERR
        case, bits 31:5 or reset rule, and its "order is free" row passed a
@@ -356,7 +359,7 @@ E1 to E7 from the review of the ECO revision's rules.
      - The interface document has an ECO subsection for ``URGENT``, ECO rows in
        the reset table and a "where requests meet" row with the bounds of E2.
      - ECO bench ``test=urgent_register`` and ``test=urgent_resets``, and the
-       row asserted in the random test; not run yet
+       row asserted in the random test; passes on the patched RTL (``make eco-bench``)
    * - E7
      - The plan added 13 flops against the 14 of the requirements with no
        reason, and did not say where they join the scan chains.
@@ -366,6 +369,43 @@ E1 to E7 from the review of the ECO revision's rules.
        request-class arbiter, because no region can target port 8. The flops
        join chains 32 to 35, and the layout ECO reports which chain each
        joins.
-     - added-flop count of 5 in the ECO sign-off, scan shift simulation of
-       chains 32 to 35 in the ECO netlist, and ECO bench ``test=urgent_port8``;
-       not run yet
+     - ECO bench ``test=urgent_port8`` passes on the patched RTL; the layout
+       change adds the 5 flops to chains 32 to 35 (1,773, 1,772, 1,772, 1,772
+       flops); the ECO sign-off and its scan shift are not run yet
+   * - V1
+     - Nothing gave the time of the first WVALID at the target. A packer that
+       sent the control header of a write with a restored address a cycle
+       ahead of its first data beat, instead of with it, delayed WVALID by a
+       cycle and passed every bench run.
+     - moderate
+     - The latency table gives the first WVALID for each header case (11, 10
+       and 10 cycles), and says when an address is restored and when a write
+       goes with no header.
+     - bench ``test=latency``, every header case between two pairs of ports
+   * - V2
+     - Nothing said how the slice's own write data and the read data it
+       returns share the outbound buffer's read port. A slice that gave read
+       data the other parity of cycles passed every bench run.
+     - moderate
+     - The interface document gives the turn by the edge count from the fabric
+       reset, and the first RVALID that follows for a read answered beside a
+       write, with the RP and without.
+     - bench ``test=latency``, reads beside a write at both turns
+   * - V3
+     - The top's false path from the slices' ``rst_n`` pin through their output
+       gates needs those outputs low in the first cycle after the pin rises,
+       but the interface document let them rise at the second edge after
+       ``rst_n``, the edge at which the slices leave reset.
+     - moderate
+     - The slices leave reset at edge 2 and their AXI valid and ready outputs
+       stay low until at least edge 3. The slice ports section says the
+       same of the slice's own pin.
+     - bench check ``slice_reset_quiet`` in every run
+   * - V4
+     - The bench failed on an unknown BRESP or RRESP while the valid was low,
+       which nothing in the specification asked for.
+     - minor
+     - B and R hold their last transfer while the valid is low. ID, code and
+       RLAST read 0 after a fabric reset, and RDATA is undefined until the
+       first R.
+     - bench manager agents in every run; four-state reset check

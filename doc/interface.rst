@@ -228,6 +228,12 @@ never interleaved with each other on ``s_axi`` R.
   subordinate gave it. Exclusive access works per manager port because the
   ``m_axi`` ID holds the source port.
 
+While BVALID is low, BID and BRESP hold the values of the port's last B
+transfer, and they read 0 from a fabric reset until the first B after it.
+Likewise, while RVALID is low, RID, RRESP, RLAST and RDATA hold the values of
+the last R transfer. From a fabric reset until the first R after it, RID, RRESP
+and RLAST read 0 and RDATA is undefined. This holds whenever ``rst_n`` is high.
+
 Ready signals
 ~~~~~~~~~~~~~
 
@@ -309,8 +315,10 @@ reset alone      effect
 ================ ===================================================================
 
 Every AXI valid and ready output falls as soon as ``rst_n`` asserts, and
-``ahb_hreadyout`` with them. They stay low until at least the second rising
-edge of ``clk`` after ``rst_n`` rises. An AXI request whose valid is raised in
+``ahb_hreadyout`` with them. Rising edges of ``clk`` are numbered from the first
+one after ``rst_n`` rises, which is edge 1. The slices leave reset at edge 2. The
+AXI valid and ready outputs stay low until at least edge 3, and
+``ahb_hreadyout`` until at least edge 2. An AXI request whose valid is raised in
 the first cycle after a reset ends waits, with its valid held, until the
 slice's ready rises, within eight cycles of ``rst_n`` rising. Responses to
 requests that were outstanding when ``rst_n`` asserted are lost with the reset.
@@ -325,31 +333,65 @@ Performance
 -----------
 
 Latency is counted from the cycle of the handshake that completes a request at
-the source (AR, or the last W beat) to the cycle in which ARVALID or AWVALID
-rises at the target, and from the first R or B handshake at the target to the
-first RVALID or BVALID at the source.
+the source (AR, or the last W beat) to the cycle in which ARVALID, AWVALID or
+the first WVALID rises at the target, and from the first R or B handshake at
+the target to the first RVALID or BVALID at the source. The uncontended values
+depend on the headers that the request takes on the link.
 
-============== ============= ==============
-path           uncontended   limit
-============== ============= ==============
-read request   8 cycles      12 cycles
-write request  8 cycles      12 cycles
-read response  10 cycles     12 cycles
-write response 8 cycles      12 cycles
-============== ============= ==============
+============== ============ ================ ========= =========
+path           address sent address restored no header limit
+============== ============ ================ ========= =========
+read request   8 cycles     7 cycles                   12 cycles
+write request  8 cycles     7 cycles         8 cycles  12 cycles
+first WVALID   11 cycles    10 cycles        10 cycles 12 cycles
+read response  10 cycles    10 cycles                  12 cycles
+write response 8 cycles     8 cycles         8 cycles  12 cycles
+============== ============ ================ ========= =========
 
-These values hold for a request whose address phase is sent, as for the first
-request between two ports, when no other source has used the output for that
-class in between. A request whose address is restored from the previous one of
-its kind between the same ports takes one cycle less, except a write that goes
-with no header at all, which takes 8 cycles. A change of source at the output
-adds one cycle to any path.
+An INCR burst, or a part of a split one, has its address restored when the
+previous burst of its kind from the same source to the same target was INCR too
+and the new one starts at that burst's address plus its length in bytes. Every
+other request, the first between two ports included, sends its address. A write
+goes with no header at all when its address is restored, its ID, length and
+attributes equal those of the previous write from the source to that target,
+and the source's previous request was that write. A read always sends its
+control header. The values hold when no other source has used the output for
+that class in between, and a change of source at the output adds one cycle to
+any path. Uncontended, the W beats of a part reach the target's ``m_axi`` in
+consecutive cycles while WREADY is high, and the R beats of a burst reach the
+source's ``s_axi`` in consecutive cycles while RREADY is high.
 
 Back-to-back sequential 8-beat INCR bursts of 64-bit beats from one source to
 one target, with one ID and equal attributes, take 8 cycles per burst in each
 direction, for reads alone or writes alone. For reads this holds while the target's first R beat follows its AR
 handshake by at most 16 cycles and the beats of a burst come back to back, and
 for writes while its B follows the last W beat by at most 16 cycles.
+
+Read data beside write data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outbound buffer of a slice has one read port. It is shared by the write
+data that the slice sends on from its own ``s_axi`` and the read data that it
+returns from its ``m_axi``. When both have a beat waiting, read data are read at
+the odd-numbered edges of ``clk`` from edge 5 on and write data at the
+even-numbered ones, with edges numbered as in Resets from the last fabric
+reset. Either side is read at every edge while the other has nothing waiting.
+
+This shows at the ports for a read whose first R beat is taken at the target
+while the target's slice sends a write part of its own whose W beats it had all
+accepted before. The first RVALID at the source then follows the first R
+handshake at the target by the cycles below.
+
+============================ ========== =========
+first R handshake at target  RP omitted RP sent
+============================ ========== =========
+at an odd-numbered edge      10 cycles  11 cycles
+at an even-numbered edge     11 cycles  12 cycles
+============================ ========== =========
+
+The RP of a read response is omitted when the previous response that the
+answering slice sent on its link was a read response to the same source slice,
+with the same ID, the same beat count and the same code on its first beat.
 
 
 Slice ports
@@ -388,4 +430,6 @@ port              dir   width   description
 in the top, and ``li_ready`` likewise of ``li_phase`` and ``li_data[63]`` and of
 registers in the slice. Every other output of either level comes from a
 register, except that each AXI valid and ready output of a slice is gated by its
-``rst_n`` pin.
+``rst_n`` pin. Such an output is low while the pin is low and in the first cycle
+after the pin rises, because the registers behind the gate are then still held
+by the slice's registered copy of the reset.

@@ -88,7 +88,8 @@ set_false_path -from [get_ports presetn] -to [get_ports apb_pready]
 
 # The slices gate their AXI valid and ready outputs with their rst_n pin in the same way. The
 # release edge cannot pass, because the registers behind the gates are held at zero by the
-# slice's registered reset for a cycle after rst_n rises.
+# slice's registered reset for a cycle after rst_n rises. The testbench check slice_reset_quiet
+# fails on any of these outputs high during the reset or in that cycle.
 set gated_axi [get_ports {p*_s_axi_awready p*_s_axi_wready p*_s_axi_bvalid p*_s_axi_arready p*_s_axi_rvalid
     p*_m_axi_awvalid p*_m_axi_wvalid p*_m_axi_bready p*_m_axi_arvalid p*_m_axi_rready}]
 set_false_path -through [get_pins u_slice*/rst_n] -to $gated_axi
