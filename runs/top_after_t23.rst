@@ -50,5 +50,12 @@ after the sizing: it inserted 132 buffers, then 525 hold buffers, and left two
 pins at 370 and 390 ps in the flow's extraction, because the new buffers' wires
 were routed no better. t26 was reverted.
 
-A whole run of t25 with its own partition run was started in a clean clone; its
-clock check judges the port registers.
+A whole run of t25 was started in a clean clone at commit 1d698bd, beside the
+partition's own run on the same clone (s12). By the end of this work it had
+passed 20 checks (slack 39 of 39, drc and mutants still running) and failed
+electrical on ``load_slew13666/A`` at 351.1 ps. Its IR check passed with VSS
+under 2%, but its power check ran before s12 had ended and charged the slices
+nothing again, so that pass does not judge the drop. Its timing audit, which
+judges the port registers' clocks, had not ended. Both runs were stopped with
+the session; the partition's run s12 had passed every check it had reached,
+mutants aside.
