@@ -9,6 +9,7 @@ suppress_message STA 3793
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 set_wire_rc -clock -layer $clock_wire_layer
+puts "global route: [route_long_nets_high $long_net_span $long_net_layers] long nets on $long_net_layers"
 
 global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $::env(FLOW_REPORTS)/global_route.congestion.rpt

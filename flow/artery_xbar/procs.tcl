@@ -390,3 +390,46 @@ proc upsize_slew_drivers {limit report} {
     }
     return $resized
 }
+
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        set box [$term getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    foreach term [$net getBTerms] {
+        set box [$term getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {$xs eq ""} {
+        return 0
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set units [[$::block getTech] getDbUnitsPerMicron]
+    return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $units}]
+}
+
+# Long signal nets go on the upper layers, whose resistance is a third of M2's and M3's. Their
+# slew after routing is set by the wire, which no driver size mends.
+proc route_long_nets_high {min_span layers} {
+    set names {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        if {[net_span $net] > $min_span} {
+            lappend names [$net getName]
+        }
+    }
+    if {$names ne ""} {
+        set_net_routing -layers $layers [get_nets $names]
+    }
+    return [llength $names]
+}

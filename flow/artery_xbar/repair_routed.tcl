@@ -23,6 +23,7 @@ set places [pin_places]
 # Long nets along the spine come out of detailed routing with up to 1.6 times the slew that the
 # global routes foretold, so their drivers are sized up here, a step at a time, on these wires.
 global_route -start_incremental
+route_long_nets_high $long_net_span $long_net_layers
 set resized [upsize_slew_drivers $routed_slew_limit $::env(FLOW_REPORTS)/repair_routed.slew]
 puts "repair: $resized drivers sized up for slew"
 

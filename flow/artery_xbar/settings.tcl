@@ -74,6 +74,11 @@ set hold_margin 10
 
 # global routing
 set routing_adjustment 0.25
+# Nets spanning more than this go on M6 and M7. Routed low, net13259 (210 um across, behind a
+# BUFx12) slewed 351 ps at sign-off in t24 and t25, and repeaters cut into every long net at
+# placement (t27) sped up the link inputs into 7,441 hold buffers.
+set long_net_span 100
+set long_net_layers M6-M7
 set congestion_iterations 60
 set route_setup_margin 10
 
