@@ -48,7 +48,8 @@ set_input_delay {*}$outside -min 0 [get_ports {cfg_* rst_n port_id*}]
 # rst_n gates every AXI valid and ready output so that they fall as soon as the fabric reset
 # asserts, which is asynchronous. When it rises, the registers behind the gates are still held
 # at zero by the registered reset for one more cycle, so no edge of rst_n reaches these ports.
-# The testbench checks that they stay low until the second clock edge after the release.
+# The testbench check slice_reset_quiet fails on any of them high during the reset or in the
+# first cycle after the release.
 set gated_outputs [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid
     m_axi_awvalid m_axi_wvalid m_axi_arvalid m_axi_bready m_axi_rready}]
 set_false_path -from [get_ports rst_n] -to $gated_outputs
