@@ -80,7 +80,10 @@
    "+test=stress",
    "+test=tables",
    "+test=ahb_apb",
-   "+test=resets"
+   "+test=resets",
+   "+test=read_then_write",
+   "+test=inbound_turns",
+   "+test=response_turns"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_slice0"

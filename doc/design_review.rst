@@ -7,8 +7,8 @@ failing case, the fix now in the specification, and the test or run that covers
 it. Rows R1 to R20 come from the review of the first plan, rows R21 to R26 from a
 second review of the plan, rows from N1 on from the review of the
 specification after the link and allocator changes of rows R21 to R24, and rows
-E1 to E7 from the review of the ECO revision's rules. Rows V1 to V4 are faults
-of the specification that verification found later: two mutants that survived
+E1 to E7 from the review of the ECO revision's rules. Rows V1 to V6 are faults
+of the specification that verification found later: four mutants that survived
 sign-off's mutant check, a timing exception of the top and a bench check.
 
 .. list-table::
@@ -381,7 +381,8 @@ sign-off's mutant check, a timing exception of the top and a bench check.
      - The latency table gives the first WVALID for each header case (11, 10
        and 10 cycles), and says when an address is restored and when a write
        goes with no header.
-     - bench ``test=latency``, every header case between two pairs of ports
+     - bench ``test=latency``, every header case between two pairs of ports;
+       ``test=read_then_write``, a restored write one to nine cycles behind a read
    * - V2
      - Nothing said how the slice's own write data and the read data it
        returns share the outbound buffer's read port. A slice that gave read
@@ -409,3 +410,21 @@ sign-off's mutant check, a timing exception of the top and a bench check.
        RLAST read 0 after a fabric reset, and RDATA is undefined until the
        first R.
      - bench manager agents in every run; four-state reset check
+   * - V5
+     - Nothing said how write data and read data arriving on a link share the
+       inbound buffer's one write port. A buffer that always gave read data the
+       port held a write back for 629 cycles beside a read stream and passed
+       every bench run.
+     - moderate
+     - The interface document gives the turn (write data first after a fabric
+       reset, passed in every cycle in which both wait) and bounds the first
+       WVALID of a write beside a read stream by the 12-cycle limit.
+     - bench ``test=inbound_turns``
+   * - V6
+     - Nothing said which of a write response and a read response that are
+       ready in one cycle leaves a slice first. A packer that passed the turn
+       also in cycles with a read response alone passed every bench run.
+     - minor
+     - The interface document gives the turn, write response first after a
+       fabric reset and passed in every cycle in which both wait.
+     - bench ``test=response_turns``

@@ -393,6 +393,18 @@ The RP of a read response is omitted when the previous response that the
 answering slice sent on its link was a read response to the same source slice,
 with the same ID, the same beat count and the same code on its first beat.
 
+The inbound buffer of a slice has one write port. It is shared by the write
+data that arrive on the link for the slice's ``m_axi`` and the read data that
+arrive for its ``s_axi``. When both have a beat in one cycle they take turns,
+write data first after a fabric reset, and the turn passes in every cycle in
+which both are waiting. Read data arriving in every cycle therefore never hold
+back a write, and its first WVALID stays within the 12-cycle limit.
+
+The responses that a slice returns from its ``m_axi`` leave on its link through
+one packer. When a write response and a read response are both ready to leave
+in one cycle, they take turns in the same way, the write response first after
+a fabric reset, and the turn passes in every cycle in which both are waiting.
+
 
 Slice ports
 -----------

@@ -302,7 +302,8 @@ AW is presented no later than the first W beat of its write. The
 outbound buffer's one write port is shared by s_axi W and m_axi R. When both
 have a beat waiting they take turns, so a full-rate read stream can never lock
 out the slice's own write data. The inbound buffer's one read port is shared by
-m_axi W and s_axi R in the same way.
+m_axi W and s_axi R in the same way, and so is its one write port by the write
+and read data that arrive on the link.
 
 Top
 ~~~
