@@ -59,3 +59,44 @@ nothing again, so that pass does not judge the drop. Its timing audit, which
 judges the port registers' clocks, had not ended. Both runs were stopped with
 the session; the partition's run s12 had passed every check it had reached,
 mutants aside.
+
+t27 and t28
+-----------
+
+Two fixes of the slew were tried at their cause, the length of wire on the
+lower layers.
+
+t27 cut every net longer than 150 um with repeaters at placement
+(``repair_design -max_wire_length 150``, 561 buffers). The net above then met
+the limit, but the repeaters sped up the long link inputs from the slices, so
+hold repair after routing met 762 endpoints instead of 301 and inserted 7,441
+buffers instead of 518. The flow's final setup fell to -15.6 ps, another net
+(``load_slew8965/A``) read 334 ps, and the change was dropped.
+
+t28 keeps the netlist and routes the 87 signal nets that span more than
+100 um on M6 and M7 (``set_net_routing -layers``), whose resistance per micron
+is a third of M2's and M3's. The rest of the flow is t25's. The repair stage's
+slew report is empty at its 240 ps aim, hold repair inserted 523 buffers, and a
+partial sign-off run on the GDS (``--only slack,electrical,parasitics``) reads
+
+::
+
+  PASS  slack        39 of 39 items passed
+  figures: period_ns=0.943 setup_slack_ns=0.024583 hold_slack_ns=0.006131
+  FAIL  electrical   13 of 14 items passed
+        fail pending/*: nothing fails under the pending row artery_xbar:electrical: remove the row
+
+so the slew row was removed. With sign-off's parasitics read into the flow's
+timer, the 122 registers at the AHB-Lite, reset and scan ports lie within
+40.2 ps of the mean at SS (``u_bridge.address[31]``) and within 27.8 ps at TT
+and FF, against 47.15 ps, so the port-skew row was removed too.
+
+======================= ============= ============= =============
+figure                  t25           t27           t28
+======================= ============= ============= =============
+placed cells (final)    42,423        50,484        42,940
+hold buffers (routed)   518           7,441         523
+worst routed slew, flow 380.4 ps      334.1 ps      under 240 ps
+setup, final (flow)     +29.7 ps      -15.6 ps      +32.1 ps
+sign-off setup / hold   not run       not run       +24.6 / +6.1 ps
+======================= ============= ============= =============
