@@ -81,9 +81,7 @@
    "+test=tables",
    "+test=ahb_apb",
    "+test=resets",
-   "+test=read_then_write",
-   "+test=inbound_turns",
-   "+test=response_turns"
+   "+test=turns"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_slice0"
