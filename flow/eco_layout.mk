@@ -47,7 +47,7 @@ $(ECO_GDS): $(ECO_FINAL_ODB) $(ECO_FINAL_DEF) $(TOP_SLICE_GDS) flow/artery_xbar/
 eco-equiv-layout: $(ECO)/equiv_layout/passed
 
 $(ECO)/equiv_layout/passed: FLOW_VIEWS := $(ECO_BUILD)/flow/views
-$(ECO)/equiv_layout/passed: $(ECO_FINAL_NETLIST) $(ECO_SYNTH)/artery_xbar.v
+$(ECO)/equiv_layout/passed: $(ECO_FINAL_ODB) $(ECO_FINAL_NETLIST) $(ECO_SYNTH)/artery_xbar.v
 	@rm -f $@
 	@echo "equivalence: routed artery_xbar of the urgent-port revision against its RTL"
 	@cd $(ECO_SRC) && $(call equivalence_top,artery_xbar,$(ECO_FINAL_NETLIST),$(ECO_SYNTH),$(ECO)/equiv_layout,port_slice,clk pclk)

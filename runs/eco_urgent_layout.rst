@@ -103,3 +103,110 @@ output's turn built from complex gates beside its arbiter; the turn and its
 complement from one level each. The dynamic part (head valid, destination and
 last source to the pointer multiplexer) still takes three to four levels, which
 the base's +123 ps at the allocator endpoints leaves little room for.
+
+Choice after the round robin
+----------------------------
+
+Runs e13 to e33 take the override out of the round robin's path. The RTL puts
+it after the winner (``choice = urgent_turn ? urgent_port : rr_winner``), and
+the routed netlist has a net for every bit of every winner: the script finds
+them by their function, with a random simulation of the arbiter's fan-in
+against the round robin's definition, and stops with an error if a path from
+the pointer reaches anything but the pointer's data or a scan input without
+passing one of them. Each winner net's loads move behind an ``AO32`` that takes
+the decoded urgent port during a turn. Loads that reach only the pointer stay
+on the round robin's net, and the pointer's data input holds through an
+override grant. The turn is built beside each arbiter from the request
+complements that the round robin already forms (the valid and destination flops
+take no new loads), the decoded port and ``last_source``. The eight arbiters
+lie within about 20 um of one another at the spine's centre, while the
+configuration bus sits 130 um to the west, so from e15 the new flops, and from
+e20 the decoders, are placed among the arbiters, the flops on the earliest clock
+leaf nearby. From
+e18 each new flop joins its chain ahead of the register whose leaf it takes,
+which removed the shift hold violations of e17 (-21.7 ps at FF).
+
+Figures are from the script's report at SS, in ps, for the allocator's
+endpoints and for all endpoints of the top. The routed base has +123.6 ps at
+the allocator's endpoints and +29.7 ps on the top in the same session, and
+-10.1 ps of hold at FF on ``g_input[2]...word1[46]/SI``, which every run below
+keeps.
+
+===== ========================================== ======= ===== ========= ======== ==========================
+run   change                                     added   route allocator all      equivalence
+===== ========================================== ======= ===== ========= ======== ==========================
+e13   choice after the winner, one-hot select    278     clean -503.3    -520.7   not run
+      flops beside the configuration bus
+e14   request terms from the round robin's nets  294     clean -378.0    -474.1   not run
+e15   select flops among the arbiters            294     clean -189.1    -189.1   two-bit selects differ
+e16   cells placed between driver and loads      294     clean +5.6      -43.3    not run
+e17   select flops on the earliest leaf          294     clean +38.5     -1.9     not run
+e18   new flops ahead of their leaf mate         294     clean +28.7     -25.6    not run
+e19   turn taken apart in the multiplexer        294     clean +25.7     -0.2     two-bit selects differ
+e20   ``URGENT`` itself among the arbiters,      290     clean -51.2     -283.0   not run
+      decoded beside them
+e21   write and data driven across the spine     290     clean -42.1     -89.3    equivalent
+e22   e19 with a check for one select bit        300     clean -337.8    -388.1   not run
+e23   the check among the arbiters               300     clean -33.3     -84.9    not run
+e24   the check by full adders                   299     clean -340.7    -412.5   not run
+e25   the adders among the arbiters              299     clean -135.1    -180.5   not run
+e26   the check in the turn's complement         299     clean -119.9    -158.8   not run
+e27   e21, a decoder each for requests and       299     clean -64.4     -84.3    not run
+      history
+e28   request terms nearer the arbiter           299     clean -51.4     -80.4    not run
+e29   decoders as ``NAND4``                      299     clean not kept  -116.9   not run
+e30   e28, leaves within 30 um                   299     clean -51.0     -80.3    not run
+e31   hold from the turn's complement            299     clean -35.2     -96.0    not run
+e32   e30, refusal in five cells                 297     clean -58.5     -83.3    equivalent
+e33   a decoder for each half of the arbiters    297     clean -42.5     -72.3    equivalent
+===== ========================================== ======= ===== ========= ======== ==========================
+
+No run moved a base cell; each swapped 52 drivers of pointer data for their
+inverted twins in place. e33 is the revision now in the flow. Its final stage
+reports -72.5 ps and -7,330.5 ps TNS at SS and -10.6 ps of hold at FF.
+``make eco-equiv-layout`` proves its routed netlist equivalent to the patched
+RTL, as it did for e32, and sign-off's equivalence check (``--only equiv``)
+passes with 6 of 6 items. e21 was proved the same way from its stage database.
+The rule of ``make eco-equiv-layout`` now also takes the final database, because
+a call that rebuilt the revision left the proof of the one before in place.
+The five ``URGENT`` flops went ahead of their leaf mates on chain 35, so the
+chains hold 1,771, 1,771, 1,771 and 1,776 flops.
+
+e13 to e19 held the urgent port decoded in registers, as the plan above has
+it: a one-hot copy in nine flops, loaded at the same edge as ``URGENT``. It
+reached -0.2 ps, and it is not exact. An
+equivalence check takes registers as they come, and a select with two bits set
+then reaches the multiplexers, while the routed logic after the winner was
+made for a winner of one input that also requests. A random simulation of e15
+and e19 against the synthesis of the matching RTL showed ``last_source``,
+``lock_source``, ``head_control_q`` and the input queues' state apart for such
+selects and nothing apart for one-hot ones. These are the next states that a
+register-by-register check compares; no such check was run on e13 to e19.
+Turning the override off for a select of more than one bit (e22 to e26) puts a
+check of five to eight cells at the end of the turn, and cost 85 ps or more at
+the limit of 300 cells. From e20 ``URGENT`` keeps its five flops, now among the
+arbiters, and the port is decoded there, as the RTL patch has it. The same
+random simulation of e21, e32 and e33 shows no allocator or queue register
+apart for any register values.
+
+The worst path of e33 starts at an ``URGENT`` flop, and the decoded port
+arrives at the turn about 20 ps after the requests:
+
+::
+
+  u_config.urgent[0]/QN      SDFHx4     73.2 ps   11 loads, launched at 470.6 ps
+  eco_urgent_0/Y             INVx3      39.5
+  eco_port_high_n_8/Y        OR4x2      90.7       9 loads
+  eco_wants_5_0/Y            OA332x2    76.1      the bridge's request, no complement in the round robin
+  eco_wanted_5/Y             NAND3x2    47.6
+  eco_turn_n_5/Y             NAND2x2    23.2
+  eco_choice_5_1/Y           AO32x2     52.4
+  ... input 1's queue control (base cells) ...
+  slack (VIOLATED)                     -72.3
+
+The decode sits behind a flop, an inverter and an ``OR4``, and 19 of the 72
+request terms have no complement in the round robin and take three-literal
+cells. The change has 3 cells to spare. Beyond its equivalence check, the
+revision's sign-off was not run, its scan shift and its timing in every mode
+among them. The plan still reckons two gate levels for the override against
+the 80 ps reserve, and the review's chain lengths (row E7) are those of e5.
