@@ -31,7 +31,7 @@ puts "clock tree: buffers ahead of the slices' clock pins: $added"
 
 # The bridge sits at the west edge, next to the clock's entry, so its port registers are
 # clocked up to 87 ps before the mean that the AHB port delays count from (run t23).
-set added [align_port_registers $port_register_ports $slice_clock_buffer $port_register_lead]
+set added [align_port_registers $port_register_ports $port_register_buffer $port_register_lead]
 puts "clock tree: buffers ahead of early port registers: $added"
 report_clock_skew -digits 1 > $::env(FLOW_REPORTS)/cts.skew
 report_clock_latency -digits 1 >> $::env(FLOW_REPORTS)/cts.skew

@@ -247,7 +247,7 @@ proc align_port_registers {ports buffer lead} {
     set added 0
     dict for {leaf insts} $leaves {
         set pins [lmap inst $insts {get_pins [$inst getName]/CLK}]
-        for {set round 0} {$round < 6} {incr round} {
+        for {set round 0} {$round < 8} {incr round} {
             set sum 0.0
             foreach pin $pins {
                 set sum [expr {$sum + [clock_pin_arrival [get_full_name $pin] ss]}]

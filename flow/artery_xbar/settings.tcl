@@ -64,6 +64,9 @@ set slice_clock_lead 25
 # specification's 5% of the period
 set port_register_ports {ahb_*}
 set port_register_lead 20
+# The buffer nearest the registers drives a whole leaf's port registers (32 in u_bridge.wdata).
+# A BUFx2 there slewed 81.6 ps at TT in t28, against the 60 ps that clock pins may have.
+set port_register_buffer BUFx4_ASAP7_75t_L
 
 # scan_en must reach the scan flops through a buffer tree: more loads on one net than this mean
 # the tree is missing
