@@ -108,7 +108,7 @@
  "flow": {
   "config": "eco/eco.mk",
   "sdc": [
-   "constraints/artery_xbar/func.sdc"
+   "build/eco/src/constraints/artery_xbar/func.sdc"
   ]
  },
  "goal": {

@@ -345,11 +345,13 @@ sign-off's mutant check, a timing exception of the top and a bench check.
      - An ``URGENT`` write under saturated traffic crosses for 20 to 60
        ``clk`` cycles, and nothing said which grants use the new value.
      - moderate
-     - The allocator applies the write in one cycle to every output. Grants
-       after the APB access completes use the new value, grants before
-       ``apb_psel`` rises the old one, and grants in between either, never a
-       mix of two writes.
-     - ECO bench ``test=urgent_write_under_traffic``; passes on the patched RTL
+     - The allocator applies the write in one cycle to every output and takes
+       no override in that cycle. Grants after the APB access completes use
+       the new value, grants before ``apb_psel`` rises the old one, and grants
+       in between either, or neither in the cycle of the write, never a mix of
+       two writes.
+     - ECO bench ``test=urgent_write_under_traffic``, with the assertion
+       ``urgent_settled`` in every run; passes on the patched RTL
        (``make eco-bench``)
    * - E6
      - The interface document still had ``URGENT`` read-only, with no PSLVERR
@@ -365,13 +367,14 @@ sign-off's mutant check, a timing exception of the top and a bench check.
        reason, and did not say where they join the scan chains.
      - moderate
      - The history comes from the last-source register of each arbiter, so
-       the change adds only the 5 flops of ``URGENT``. Output 8 has no
-       request-class arbiter, because no region can target port 8. The flops
-       join chains 32 to 35, and the layout ECO reports which chain each
-       joins.
+       the change adds only 6 flops, the 5 of ``URGENT`` and ``urgent_settle``.
+       Output 8 has no request-class arbiter, because no region can target
+       port 8. The flops join chains 32 to 35, and the layout ECO reports
+       which chain each joins.
      - ECO bench ``test=urgent_port8`` passes on the patched RTL; the layout
-       change adds the 5 flops to chains 32 to 35 (1,773, 1,772, 1,772, 1,772
-       flops); the ECO sign-off and its scan shift are not run yet
+       change adds the 5 ``URGENT`` flops to chain 32 and ``urgent_settle``
+       to chain 35 (chains 32 to 35 hold 1,776, 1,771, 1,771 and 1,772 flops,
+       run e38); the ECO sign-off and its scan shift are not run yet
    * - V1
      - Nothing gave the time of the first WVALID at the target. A packer that
        sent the control header of a write with a restored address a cycle

@@ -174,9 +174,13 @@ follows a write that changes bits 3:0 at once. The outcome at the ports is
 given in "Where requests meet".
 
 An ``URGENT`` write is applied by the allocator in one ``clk`` cycle, to every
-output at once. A grant after the APB access completes uses the new value,
-and a grant before ``apb_psel`` rises uses the old one. A grant in between uses
-one or the other, never the port of one write with the enable of another.
+output at once. In that cycle no output takes an override grant, so a grant
+made in it is the round-robin grant, as with the enable clear. From the next
+cycle on the new value is used. This holds for every write that is applied,
+also one of the value already held. A grant after the APB access completes uses
+the new value, and a grant before ``apb_psel`` rises uses the old one. A grant
+in between uses the old value, the new value, or neither in the cycle of the
+write, and never the port of one write with the enable of another.
 
 
 Address decoding

@@ -515,8 +515,9 @@ The urgent-port change ships as a second revision on the routed top. The
 ``URGENT`` register at 0x00C becomes read-write on the ``clk`` side, with the
 urgent port ``u`` in bits 3:0 and the enable in bit 4. Its reset, its errors and
 the time at which a write takes effect are specified in the interface document.
-The allocator applies a write in one ``clk`` cycle, to every output at once.
-Only the request class is affected. Responses keep their own arbiter.
+The allocator applies a write in one ``clk`` cycle, to every output at once,
+and takes no override in that cycle. Only the request class is affected.
+Responses keep their own arbiter.
 
 Each request-class arbiter of outputs 0 to 7 already holds the source of its
 latest grant as a one-hot register (``last_source``, cleared by ``rst_n``),
@@ -554,13 +555,34 @@ While ``URGENT`` is unchanged, these bounds hold for every output ``o``:
 * any requesting input other than ``u`` is granted within 16 grants of ``o``
   (8 in the base revision).
 
-The change adds 5 flops, ``URGENT`` bits 4:0, and about 100 gates. The
-requirements' estimate of about 14 flops counts a stored history bit for each
-output. Here the history comes from the last-source register that each arbiter
-already keeps, which holds the same fact and also stays right across a change
-of ``u``. Output 8 takes no request-class traffic, because no region can target
-port 8, so it has no request-class arbiter and no override. The new flops join
-existing clock leaves and the top's scan chains 32 to 35. Which chain each one
-joins is decided by the layout ECO and reported with it. The override adds
-about two gate levels to each request-class grant, which the 80 ps reserve on
-the allocator's endpoints covers.
+The change adds 6 flops, ``URGENT`` bits 4:0 and ``urgent_settle``, and about
+100 gates. The requirements' estimate of about 14 flops counts a stored history
+bit for each output. Here the history comes from the last-source register that
+each arbiter already keeps, which holds the same fact and also stays right
+across a change of ``u``. Output 8 takes no request-class traffic, because no
+region can target port 8, so it has no request-class arbiter and no override.
+The new flops join existing clock leaves and the top's scan chains 32 to 35.
+Which chain each one joins is decided by the layout ECO and reported with it.
+
+A write of ``URGENT`` also sets ``urgent_settle`` for one cycle, and the
+override is held off at every output while it is set, that is in the first
+cycle of the new value, whether the value changed or not. No register then
+loads a value that depends on ``URGENT`` before the second ``clk`` edge after a
+write, so the revision's constraints give the paths from the five ``URGENT``
+flops two cycles (a multicycle path of 2 for setup and 1 for hold), except on
+their own hold loop. The assertion ``urgent_settled`` in the class arbiter
+fails on an override in a cycle in which its ``URGENT`` inputs have just
+changed.
+
+The override is applied after the round robin's winner, so the round robin
+keeps its own path and the winner passes one more gate, an ``AO32``
+multiplexer, on its way to the queues and the arbiter's registers. The turn
+that steers the multiplexer takes three gate levels from the request terms and
+from ``last_source``, and two from ``urgent_settle``. From ``URGENT`` the
+decode adds an inverter and an ``OR4``, and in one cycle these six levels, the
+multiplexer included, missed setup by 62 ps at SS on the routed top. With the
+two cycles, the multiplexer and its wires still take about 85 ps on the paths
+into the queues' head-control registers, whose slack in the base is +63 ps at
+SS, so the layout ECO also gives about 40 cells on those paths a faster
+threshold voltage in place. The allocator's own endpoints keep about 27 ps of
+the 80 ps reserve.

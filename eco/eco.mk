@@ -7,7 +7,7 @@ ECO_SRC := $(ECO)/src
 ECO_BUILD := $(ECO)/build
 ECO_SYNTH := $(ECO)/synth
 ECO_TREE := rtl tb model tools flow constraints scripts designs signoff Makefile eco
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_PATCHES = eco/rtl.patch eco/constraints.patch $(wildcard eco/bench.patch)
 
 # the copy runs its own make, so that its testbench runs and flow rules are the ones that build it
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD)

@@ -6,7 +6,9 @@ ECO_FINAL_DEF := $(ECO_TOP)/artery_xbar.final.def
 ECO_FINAL_NETLIST := $(ECO_TOP)/artery_xbar.final.v
 ECO_GDS := $(ECO_TOP)/artery_xbar.gds
 
-ECO_ENV = $(TOP_ENV) $(TOP_BACKEND_ENV) FLOW_REPORTS=$(ECO_TOP)/reports
+# the revision's constraints are the patched copy's, the base's with the URGENT exception
+ECO_ENV = $(TOP_ENV) $(TOP_BACKEND_ENV) FLOW_REPORTS=$(ECO_TOP)/reports FLOW_SDC=$(ECO_SRC)/$(TOP_SDC) \
+	FLOW_BASE_SDC=$(ROOT)/$(TOP_SDC)
 
 define eco_stage
 	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
@@ -20,9 +22,9 @@ eco-layout: $(ECO_TOP)/11_eco.odb
 eco-final: $(ECO_FINAL_ODB)
 eco-gds: $(ECO_GDS)
 
-$(ECO_TOP)/keys/eco: FORCE $(TOP)/keys/repair_routed flow/artery_xbar/eco.tcl $(TOP_SCRIPTS)
+$(ECO_TOP)/keys/eco: FORCE $(TOP)/keys/repair_routed flow/artery_xbar/eco.tcl $(TOP_SCRIPTS) eco/constraints.patch
 	$(update_key)
-$(ECO_TOP)/11_eco.odb: $(ECO_TOP)/keys/eco | $(TOP)/10_repair_routed.odb
+$(ECO_TOP)/11_eco.odb: $(ECO_TOP)/keys/eco | $(TOP)/10_repair_routed.odb $(ECO_SRC)/patched
 	$(call eco_stage,eco,$(TOP)/10_repair_routed.odb,FLOW_GUIDES=$(TOP)/8_global_route.guide)
 
 $(ECO_TOP)/keys/final: FORCE $(ECO_TOP)/keys/eco flow/artery_xbar/finish.tcl $(TOP_SCRIPTS)

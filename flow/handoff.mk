@@ -42,7 +42,8 @@ HANDOFF_URGENT_FILES := \
 	gds/artery_xbar.gds:$(ECO_GDS) \
 	netlist/artery_xbar.v:$(ECO_FINAL_NETLIST) \
 	spef/artery_xbar.spef:$(ECO_SPEF) \
-	$(foreach mode,func shift,sdc/artery_xbar_$(mode).sdc:constraints/artery_xbar/$(mode).sdc)
+	sdc/artery_xbar_func.sdc:$(ECO_SRC)/constraints/artery_xbar/func.sdc \
+	sdc/artery_xbar_shift.sdc:constraints/artery_xbar/shift.sdc
 
 handoff: $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair))))
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)

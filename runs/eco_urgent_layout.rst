@@ -210,3 +210,149 @@ cells. The change has 3 cells to spare. Beyond its equivalence check, the
 revision's sign-off was not run, its scan shift and its timing in every mode
 among them. The plan still reckons two gate levels for the override against
 the 80 ps reserve, and the review's chain lengths (row E7) are those of e5.
+
+Two cycles from ``URGENT``
+--------------------------
+
+``URGENT`` changes only by an APB write, yet in e33 it timed as a one-cycle
+launch into every arbiter's turn. Runs e34 to e38 make its paths two cycles
+long by design. A write now also sets ``urgent_settle`` in the configuration
+bus for one cycle, and the class arbiter takes no override while it is set, so
+no register loads a value that depends on a new ``URGENT`` before the second
+edge after the write. The revision's constraints are the base's with a
+multicycle path of 2 for setup and 1 for hold from the five ``URGENT`` flops,
+and their own hold loop kept at one cycle (``eco/constraints.patch`` on the
+patched copy, read by the layout script once the flops exist, by the final
+stage and by the revision's sign-off configuration). The interface document
+gives the cycle of the write, in which grants are round-robin grants, and the
+reference model in ``eco/bench.patch`` holds the override off in that cycle.
+
+The property behind the exception is the assertion ``urgent_settled`` in the
+class arbiter, which fails on an override in a cycle in which the arbiter's
+``URGENT`` inputs have just changed. It sits in the RTL patch and not in the
+testbench, because sign-off's bench rules keep the testbench outside the
+design. All 28 runs of ``make eco-bench`` pass. On a copy of the patched tree
+with ``urgent_settle`` never set, two runs stop on it:
+
+::
+
+  test=urgent_write_under_traffic
+  [2187000] %Error: class_arbiter.v:80: Assertion failed in
+    artery_xbar_tb.dut.g_output[6].u_output.g_request.u_request_arbiter.urgent_settled
+  test=urgent_resets
+  [5808000] %Error: class_arbiter.v:80: Assertion failed in
+    artery_xbar_tb.dut.g_output[3].u_output.g_request.u_request_arbiter.urgent_settled
+
+while ``test=urgent_register`` and ``test=urgent_credit_stall`` still pass
+there. Without the assertion as well, that copy passes
+``test=urgent_write_under_traffic``, ``test=urgent_resets``,
+``test=urgent_credit_stall`` and ``test=urgent_random``. The bench takes the
+cycle of a write as the first one within the APB access that explains the
+grants, and for a design without the settle cycle the cycle before the write
+does. A mutant of ``urgent_settle`` in sign-off's mutant check, which leaves
+assertions out, would therefore survive these runs.
+
+The base was rebuilt before these runs (long nets on M6 and M7). In the same
+kind of session the rebuilt base has +122.7 ps at the allocator's endpoints,
++63.4 ps at the queues' ``head_control_q``, +32.2 ps on the top and -16.5 ps of
+hold at FF, on the same scan input path as before. e34 is e33's script on it.
+Its worst path is e33's, from ``u_config.urgent[0]`` through its inverter, the
+``OR4`` decoder, ``OA222``, ``NAND3``, ``NAND2`` and the ``AO32`` choice, at
+-62.4 ps.
+
+e35 adds the settle flop, fed from the write term beside the arbiters, and
+widens each output's ``fresh`` gate to an ``AND5`` that takes its complement.
+With the exception in place, the allocator's endpoints rise to +36.0 ps and the
+worst path runs from a request register through base logic of the round robin,
+then through the choice multiplexer into a queue's control:
+
+::
+
+                                          arrival
+  g_input[1]...head_control_q[13]/QN      633.7 ps   clock at 485.3 ps
+  _29020_/Y, last of the round robin      849.1
+  eco_choice_6_8/Y           AO32x2       912.7      10 loads
+  g_input[5]...head_control_q[0]/D       1352.2      required 1331.7
+  slack (VIOLATED)                         -20.5
+
+The same endpoint has +64.2 ps in the base, so the multiplexer and its wires
+take about 85 ps there, and 28 endpoints of the queues miss. From e36 the
+script ends its timing with a setup repair that may only change a cell's
+threshold voltage (``repair_timing -sequence vt_swap``, without the last-gasp
+step). The twins have the same pins, so no cell moves, no wire changes and no
+cell is added, and the script stops with an error if the repair adds, moves or
+resizes a cell or touches the clock tree. It also stops when the revision's SDC
+is not the base's with lines added, or when its exception names other than the
+five flops. The resize check stopped the first try of e36, because it counted
+a swap to LVT as a resize (it now accepts any of the three thresholds), and the two
+constraint checks stopped stage runs of e38's script with constraints made
+wrong on purpose (``set_load`` changed, and a pattern that also takes
+``urgent_settle``). The checks for an added or moved cell and for the clock
+tree were not seen to fail.
+
+::
+
+  Error: eco.tcl, 929 eco: .../func.sdc is not the base constraints with lines added
+  Error: eco.tcl, 937 eco: the revision's constraints name 6 URGENT flops
+
+e36 aims at 0 ps and changed 14 cells, e37 at the base's 25 ps after routing
+and changed 46.
+
+e37's stage report still had 8 max-slew violations on the configuration bus's
+data nets (``u_config.cfg_wdata[1]/QN`` at 386 ps against 320 ps), which e33's
+final stage shows too (11 pins, down to ``eco_urgent_mux_1/A2`` at 445 ps):
+the weak ``cfg_wdata`` flops drove the 130 um to the ``URGENT`` flops among the
+arbiters. With two cycles from ``URGENT`` the flops need not sit there, so e38
+puts each one beside the ``cfg_wdata`` flop that feeds it. Only the ``URGENT``
+outputs (``SDFHx4``) and the write term then cross the spine. The settle flop
+stays among the arbiters, and the second decoder of each port, kept for the
+one-cycle paths, is dropped.
+
+===== =================================== ======= ======= ===== ========= ====== ====== =======
+run   change                              added   swapped route allocator all    hold   slew
+===== =================================== ======= ======= ===== ========= ====== ====== =======
+e34   e33 on the rebuilt base             297     0       clean -38.2     -62.4  -19.6  9 pins
+e35   settle flop and two cycles          299     0       clean +36.0     -21.3  -20.9  8 pins
+e36   threshold repair to 0 ps            299     14      clean +36.0     +0.6   -20.9  8 pins
+e37   threshold repair to 25 ps           299     46      clean +43.1     +24.9  -20.9  8 pins
+e38   ``URGENT`` beside the bus,          290     41      clean +26.9     +26.0  -19.1  none
+      one decoder
+===== =================================== ======= ======= ===== ========= ====== ====== =======
+
+Setup figures are at SS and hold at FF, in ps, from the script's report on its
+extracted wires. TNS is -6,882.3 ps in e34, -227.0 ps in e35 and 0 from e36.
+No run moved a base cell, and every run twinned the same 52 pointer-data
+drivers. e38's final stage reports +25.5 ps, 0 TNS and -18.9 ps of hold, no
+slew, capacitance or fanout violation, and 8.9% SLVT cells. The new flops join
+chain 32 (the five ``URGENT`` flops, ahead of configuration registers) and
+chain 35 (``urgent_settle``), which then hold 1,776, 1,771, 1,771 and 1,772
+flops.
+
+e38 is the revision now in the flow. ``make eco-equiv-layout`` proves its
+routed netlist equivalent to the synthesis of the patched RTL, and sign-off's
+equivalence check (``--only equiv``) passes with 6 of 6 items. In a session on
+its stage database with the revision's constraints, the exception covers the
+five ``URGENT`` flops and not ``urgent_settle``. Their hold loops are timed over
+one cycle (+755.2 ps), and their worst path into a queue is timed against the
+edge at 1,886 ps, with +822.0 ps:
+
+::
+
+  u_config.urgent[0]/QN      SDFHx4     557.2 ps   beside the configuration bus
+  eco_port_n_7/Y             OR4x2      760.9      after the wire across the spine
+  eco_choice_1_5/Y           AO32x2    1003.2
+  g_input[6]...head_control_q[2]/D     1464.7      required 2286.7
+
+With the flops beside the bus this path would miss a single cycle by about
+120 ps, so e38 rests on the exception and on ``urgent_settle``.
+
+Hold at FF stays 2.6 ps worse than the base's on its worst path (scan input 33
+into ``g_input[2]...word1[46]``), which no new cell is on. In e37 the capture
+clock of that flop arrived 4.7 ps later than in the base: the gated clock net
+``_07779_`` read 26.2 fF against 25.5 fF with the same pins, so its wires or
+their neighbours changed in the route, which was not traced further. The
+base's own -16.5 ps is its own item. Not run on the revision: sign-off beyond
+``equiv`` (timing in every mode, electrical, scan shift, and the frozen check,
+whose base final stage was not rebuilt after the base change), and the
+hand-off. The revision's hand-off still copies the base's functional SDC
+(``make handoff-urgent``), which lacks the exception.

@@ -14,13 +14,13 @@ synth = "build/eco/synth/artery_xbar.v"
 def = "build/artery_xbar_eco/artery_xbar.final.def"
 gds = "build/artery_xbar_eco/artery_xbar.gds"
 
-# Against the routed base, only the new logic may differ. The five URGENT flops hang on existing
-# clock leaves, which the clock tree's sinks then show.
+# Against the routed base, only the new logic may differ. The five URGENT flops and urgent_settle
+# hang on existing clock leaves, which the clock tree's sinks then show.
 [frozen]
 start = "build/artery_xbar/artery_xbar.final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_config.urgent*"]
-reason = "the URGENT register's five flops join existing clock leaves of the tree; the tree's own cells, places and other sinks stay"
+reason = "the URGENT register's five flops and urgent_settle join existing clock leaves of the tree; the tree's own cells, places and other sinks stay"
 
 [[goal]]
 figure = "cells_added"
@@ -113,9 +113,11 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_32x46"
 model = ["rtl/macros/fakeregfile_32x46.v"]
 
+# the base's functional constraints with the two-cycle paths from URGENT, as eco/constraints.patch
+# adds them to the patched copy
 [[mode]]
 name = "func"
-sdc = ["constraints/artery_xbar/func.sdc"]
+sdc = ["build/eco/src/constraints/artery_xbar/func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -120,8 +120,8 @@ proc flop {master name kind data qn} {
     return $flop
 }
 
-# Urgent register on the clk side. Its flops sit among the arbiters, which read the port
-# decoded, and the configuration logic reaches them over the spine.
+# Urgent register on the clk side, beside the configuration bus. The arbiters read the port
+# decoded among them, over paths that have two cycles.
 set reset_qn [register_qn core_reset_n]
 set state_qn [list [register_qn {u_config.state[0]}] [register_qn {u_config.state[1]}]]
 set write_qn [register_qn u_config.access_write]
@@ -135,32 +135,35 @@ set urgent_keep [cell INVx2 urgent_keep centre A $urgent_write Y urgent_keep]
 # each bit's next value after the reset, and the flop
 set urgent_qn {}
 set next {}
-set urgent_flops {}
+set urgent_registers {}
 for {set bit 0} {$bit < 5} {incr bit} {
     set data_qn [register_qn "u_config.cfg_wdata\[$bit\]"]
     set qn [odb::dbNet_create $block eco_urgent_qn_$bit]
     lappend urgent_qn $qn
     set held [cell AO22x1 urgent_mux_$bit centre A1 $urgent_write A2 $data_qn B1 $urgent_keep B2 $qn Y urgent_mux_$bit]
     lappend next [cell NOR2x2 urgent_next_$bit centre A $reset_qn B $held Y urgent_next_$bit]
-    lappend urgent_flops [flop SDFHx4_ASAP7_75t_$eco_vt "u_config.urgent\\\[$bit\\\]" SDFFE_PP0P [lindex $next end] $qn]
+    lappend urgent_registers [flop SDFHx4_ASAP7_75t_$eco_vt "u_config.urgent\\\[$bit\\\]" SDFFE_PP0P [lindex $next end] $qn]
 }
 
-# Urgent port decoded in both senses, and the enable. The complement reaches every arbiter,
-# so it comes from two strong gates, one for outputs 0 to 3 and one for outputs 4 to 7.
+# A write also sets urgent_settle for one cycle, which holds every turn off while the new
+# value crosses to the arbiters. Its flop sits among them, and takes the reset once placed.
+set settle_next [cell AND2x2 urgent_settle_next centre A $urgent_write Y urgent_settle_next]
+set settle_qn [odb::dbNet_create $block eco_urgent_settle_qn]
+set settle_flop [flop SDFHx4_ASAP7_75t_$eco_vt u_config.urgent_settle SDFF_PP0 $settle_next $settle_qn]
+
+# urgent port decoded in both senses, and the enable
 set urgent {}
 for {set bit 0} {$bit < 5} {incr bit} {
     lappend urgent [cell INVx3 urgent_$bit centre A [lindex $urgent_qn $bit] Y urgent_$bit]
 }
 set enable [lindex $urgent 4]
 set decoded_n {}
-set decoded_high_n {}
 for {set port 0} {$port < 9} {incr port} {
     set pins {}
     foreach pin {A B C D} bit {0 1 2 3} {
         lappend pins $pin [expr {($port >> $bit) & 1 ? [lindex $urgent_qn $bit] : [lindex $urgent $bit]}]
     }
     lappend decoded_n [cell OR4x2 port_n_$port centre {*}$pins Y port_n_$port]
-    lappend decoded_high_n [cell OR4x2 port_high_n_$port centre {*}$pins Y port_high_n_$port]
 }
 set decoded {}
 for {set port 0} {$port < 9} {incr port} {
@@ -516,7 +519,7 @@ for {set output 0} {$output < 8} {incr output} {
         }
     }
     lassign [[register "$arbiter.pointer_mask\[0\]"] getLocation] x y
-    set port_n [expr {$output < 4 ? $decoded_n : $decoded_high_n}]
+    set port_n $decoded_n
     set terms {}
     for {set port 0} {$port < 9} {incr port} {
         set queue "g_input\[$port\].u_input.u_request_queue"
@@ -578,8 +581,8 @@ for {set output 0} {$output < 8} {incr output} {
         }
         lappend history [cell OA222x2 history_${output}_$group centre {*}$pins Y history_${output}_$group]
     }
-    set fresh [cell AND4x2 fresh_$output centre A [lindex $history 0] B [lindex $history 1] C [lindex $history 2] \
-        D $enable Y fresh_$output]
+    set fresh [cell AND5x2 fresh_$output centre A [lindex $history 0] B [lindex $history 1] C [lindex $history 2] \
+        D $enable E $settle_qn Y fresh_$output]
     set wanted [cell NAND3x2 wanted_$output centre A [lindex $wants 0] B [lindex $wants 1] C [lindex $wants 2] \
         Y wanted_$output]
 
@@ -656,7 +659,7 @@ puts "eco: $muxes choice multiplexers"
 
 # New cells start at the middle of the cells they connect, or of their anchors, then only
 # they are legalized. The urgent port and the reset reach every arbiter and pull no cell.
-set broadcast [concat $urgent_qn $urgent $decoded_n $decoded_high_n $decoded $reset_nets $reset_n_nets]
+set broadcast [concat $urgent_qn $urgent $decoded_n $decoded $settle_qn $reset_nets $reset_n_nets]
 proc place_at_peers {inst} {
     set xs {}
     set ys {}
@@ -702,11 +705,9 @@ foreach inst $added {
     }
 }
 
-# The decoded port and the urgent register serve every arbiter, so they go to the middle of
-# their loads, and the register's own logic beside it.
+# The decoded port and urgent_settle serve every arbiter, so they go to the middle of their loads.
 set spread [concat [lmap net $decoded {[driver_of $net] getInst}] [lmap net $decoded_n {[driver_of $net] getInst}] \
-    [lmap net $decoded_high_n {[driver_of $net] getInst}] \
-    [lmap net $urgent {[driver_of $net] getInst}] $urgent_flops]
+    [lmap net $urgent {[driver_of $net] getInst}] $settle_flop]
 foreach inst $spread {
     set xs {}
     set ys {}
@@ -721,12 +722,14 @@ foreach inst $spread {
         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 }
 
-# The register's next value is formed beside it, from a nearby copy of the reset, so that only
-# the static write and data cross the spine.
+# Each URGENT flop goes beside the configuration register that holds its data, with its next
+# value formed beside it from a nearby copy of the reset.
 set xs {}
 set ys {}
-foreach flop $urgent_flops bit {0 1 2 3 4} {
-    lassign [$flop getLocation] x y
+foreach flop $urgent_registers bit {0 1 2 3 4} {
+    lassign [[register "u_config.cfg_wdata\[$bit\]"] getLocation] x y
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
     lappend xs $x
     lappend ys $y
     foreach name [list eco_urgent_mux_$bit eco_urgent_next_$bit] {
@@ -738,8 +741,11 @@ foreach flop $urgent_flops bit {0 1 2 3 4} {
 }
 [$block findInst eco_urgent_keep] setLocation [expr {round([tcl::mathop::+ {*}$xs] / 5.0)}] \
     [expr {round([tcl::mathop::+ {*}$ys] / 5.0)}]
+lassign [$settle_flop getLocation] x y
+[$block findInst eco_urgent_settle_next] setLocation $x $y
+[[$block findInst eco_urgent_settle_next] findITerm B] connect [nearest_net $reset_n_nets $x $y]
 
-# The urgent register launches into the turn, so its flops take the earliest clock leaf within
+# urgent_settle launches into the turn, so the new flops take the earliest clock leaf within
 # 30 um that no clock gate holds.
 proc clock_arrival {inst} {
     get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
@@ -910,6 +916,26 @@ for {set round 1} {$violations > 0 && $round <= 8} {incr round} {
 set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/eco.antenna]
 set faults [check_wiring]
 
+# The revision's constraints add the two-cycle paths from the URGENT flops, which exist only
+# from here, so the part of its SDC that follows the base's is read now.
+set in [open $::env(FLOW_BASE_SDC)]
+set base_sdc [read $in]
+close $in
+set in [open $::env(FLOW_SDC)]
+set revision_sdc [read $in]
+close $in
+if {[string first $base_sdc $revision_sdc] != 0} {
+    error "eco: $::env(FLOW_SDC) is not the base constraints with lines added"
+}
+set out [open $::env(FLOW_REPORTS)/eco_added.sdc w]
+puts $out [string range $revision_sdc [string length $base_sdc] end]
+close $out
+read_sdc $::env(FLOW_REPORTS)/eco_added.sdc
+# the constraints' own list of the flops
+if {[llength $urgent_flops] != 5} {
+    error "eco: the revision's constraints name [llength $urgent_flops] URGENT flops"
+}
+
 # timing on the extracted wires, in each corner, and the allocator's endpoints alone
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
@@ -918,6 +944,39 @@ write_spef $spef
 foreach corner $corners {
     read_spef -corner [string tolower $corner] $spef
 }
+
+# Late paths are repaired by threshold alone. A cell on them takes a faster twin in place, whose
+# pins are those of the cell it replaces, so no cell moves and no wire changes. The margin is the
+# base's after routing, and the last-gasp step, which would adjust the clock tree, is left out.
+set before_repair {}
+foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+repair_timing -setup -setup_margin $routed_setup_margin -sequence vt_swap -skip_last_gasp
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_repair $name]} {
+        error "eco: setup repair added $name"
+    }
+    lassign [dict get $before_repair $name] master location
+    set now [[$inst getMaster] getName]
+    if {$location ne [$inst getLocation]} {
+        error "eco: setup repair moved $name"
+    }
+    if {$master eq $now} {
+        continue
+    }
+    if {[regsub {_ASAP7_75t_(R|L|SL)$} $master {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $now {}]} {
+        error "eco: setup repair changed $name from $master to $now"
+    }
+    set output [output_of $inst]
+    if {[$output getSigType] eq "CLOCK"} {
+        error "eco: setup repair changed $name on the clock tree"
+    }
+    incr swapped
+}
+puts "eco: $swapped cells changed to a faster threshold"
 report_stage eco extracted
 set allocator_ends [get_pins -quiet [lmap pattern $allocator_patterns {string cat $pattern /D}]]
 report_checks -path_delay max -to $allocator_ends -group_path_count 10 -endpoint_path_count 1 \
@@ -927,6 +986,7 @@ set out [open $::env(FLOW_REPORTS)/eco.summary w]
 puts $out "added $new_cells"
 puts $out "moved $moved"
 puts $out "twinned $resized"
+puts $out "threshold_swapped $swapped"
 puts $out "removed $removed"
 puts $out "chains [dict values $chain_lengths]"
 puts $out "rerouted $rerouted"

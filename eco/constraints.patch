@@ -1,0 +1,26 @@
+diff -ru a/constraints/artery_xbar/func.sdc b/constraints/artery_xbar/func.sdc
+--- a/constraints/artery_xbar/func.sdc
++++ b/constraints/artery_xbar/func.sdc
+@@ -104,3 +104,22 @@
+ set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+ # crossing into pclk: hold has no meaning between asynchronous clocks
+ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
++
++# urgent-port revision
++# The paths from the URGENT flops get two fabric cycles. Every write of URGENT also sets
++# urgent_settle, which holds the override off in the first cycle of the new value, so no
++# register loads a value that depends on URGENT before the second edge. The RTL assertion
++# urgent_settled in the class arbiter fails on an override in that cycle. The read-back
++# register is loaded twice more before the acknowledge. The flops exist only in the
++# revision, and an empty list would set the exceptions on every path.
++set urgent_flops [get_cells -quiet {u_config.urgent[*}]
++if {[llength $urgent_flops] > 0} {
++    # two cycles from URGENT to every register it reaches
++    set_multicycle_path 2 -setup -from $urgent_flops
++    # hold still checked against the launch edge
++    set_multicycle_path 1 -hold -from $urgent_flops
++    # the flops' own hold loop keeps one cycle
++    set_multicycle_path 1 -setup -from $urgent_flops -to $urgent_flops
++    # its hold check at the usual edge
++    set_multicycle_path 0 -hold -from $urgent_flops -to $urgent_flops
++}
