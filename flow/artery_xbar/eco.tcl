@@ -766,6 +766,18 @@ foreach flop $new_flops {
     dict set leaf_mates $flop $nearest
 }
 
+# Scan enable from the leaf mate's branch of the scan_en tree. Taken from one configuration
+# register, it reached urgent_settle among the arbiters at 547 ps of slew (e39, sign-off at SS).
+foreach flop $new_flops {
+    set mate [dict get $leaf_mates $flop]
+    set mate_enable [$mate findITerm SE]
+    if {$mate_enable eq "NULL" || [$mate_enable getNet] eq "NULL"} {
+        error "eco: leaf mate [$mate getName] of [$flop getName] has no scan enable"
+    }
+    [$flop findITerm SE] disconnect
+    [$flop findITerm SE] connect [$mate_enable getNet]
+}
+
 proc scan_successor {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -834,6 +846,28 @@ foreach chain $scan_clk_chains {
     dict set chain_lengths $chain [llength [chain_flops "scan_in\[$chain\]"]]
 }
 puts "eco: chain lengths [dict values $chain_lengths]"
+
+# the revision's chain report, in the stitch stage's form, for the scan shift check
+set stitched 0
+set report [open $::env(FLOW_REPORTS)/scan_chains.rpt w]
+foreach chain [concat $scan_clk_chains [list $scan_pclk_chain]] {
+    set flops [chain_flops "scan_in\[$chain\]"]
+    if {[llength $flops] == 0} {
+        error "eco: chain $chain has no flops"
+    }
+    puts $report "chain $chain: [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+    incr stitched [llength $flops]
+}
+close $report
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+if {$stitched != $scan_flops} {
+    error "eco: [expr {$scan_flops - $stitched}] scan flops are in no chain"
+}
 
 # Drivers for the long nets of the new logic would take the change over its limit of 300
 # cells (run e7: 116 buffers), so the new cells keep the sizes chosen here.
@@ -954,6 +988,7 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup -setup_margin $routed_setup_margin -sequence vt_swap -skip_last_gasp
 set swapped 0
+set taken_back 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_repair $name]} {
@@ -967,8 +1002,13 @@ foreach inst [$block getInsts] {
     if {$master eq $now} {
         continue
     }
+    # a swap to another cell of other pins or width, which the kit's thresholds do not all have
+    # (BUFx5 is RVT only), is taken back, since the old cell was legal where it stands
     if {[regsub {_ASAP7_75t_(R|L|SL)$} $master {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $now {}]} {
-        error "eco: setup repair changed $name from $master to $now"
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        puts "eco: setup repair's change of $name from $master to $now taken back"
+        incr taken_back
+        continue
     }
     set output [output_of $inst]
     if {[$output getSigType] eq "CLOCK"} {
@@ -976,8 +1016,27 @@ foreach inst [$block getInsts] {
     }
     incr swapped
 }
-puts "eco: $swapped cells changed to a faster threshold"
+puts "eco: $swapped cells changed to a faster threshold, $taken_back other changes taken back"
 report_stage eco extracted
+
+# The timer gives nets under case analysis no slew, so the new flops' scan enables are checked
+# with the scan ports free.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set enable_pins [get_pins [lmap flop $new_flops {string cat [$flop getName] /SE}]]
+set enable_over 0
+set out [open $::env(FLOW_REPORTS)/eco.scan_enable w]
+foreach pin $enable_pins {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    puts $out [format "%-40s %6.1f" [get_full_name $pin] $slew]
+    if {$slew > 320} {
+        incr enable_over
+    }
+}
+close $out
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {$enable_over > 0} {
+    error "eco: $enable_over scan enable pins of the new flops over 320 ps"
+}
 set allocator_ends [get_pins -quiet [lmap pattern $allocator_patterns {string cat $pattern /D}]]
 report_checks -path_delay max -to $allocator_ends -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {fanout cap} -digits 1 > $::env(FLOW_REPORTS)/eco.allocator
