@@ -7,6 +7,7 @@ FLAT_TOP_SPEF_FF ?= $(BUILD)/signoff/artery_xbar/parasitics/FF.spef
 FLAT_SLICE_NETLIST ?= $(BUILD)/signoff/port_slice/layout/final.v
 FLAT_SLICE_SPEF_SS ?= $(BUILD)/signoff/port_slice/parasitics/SS.spef
 FLAT_SLICE_SPEF_FF ?= $(BUILD)/signoff/port_slice/parasitics/FF.spef
+FLAT_CONSTRAINTS ?= $(ROOT)/constraints/artery_xbar
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 FLAT_CASES := tests/cases/flat_timing
 
@@ -24,7 +25,7 @@ define flat_session
 	@( FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_THREADS=$(TOOL_THREADS) FLAT_VTS="$(PNR_VTS)" FLAT_VIEWS=$(FLOW_VIEWS) \
 		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
 		FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF="$(FLAT_SLICE_SPEF_$(2))" \
-		FLAT_SDC=$(ROOT)/constraints/artery_xbar/$(1).sdc FLAT_REPORT=$(3)/$(1)_$(2).rpt \
+		FLAT_SDC=$(FLAT_CONSTRAINTS)/$(1).sdc FLAT_REPORT=$(3)/$(1)_$(2).rpt \
 		FLAT_SUMMARY=$(3)/$(1)_$(2).summary $(4) \
 		$(call pnr_stage,scripts/flat_timing.tcl,$(3)/logs/$(1)_$(2).log) ) || echo "$(1) $(2)" >> $(3)/failed
 endef

@@ -1,43 +1,108 @@
 #!/usr/bin/env bash
-# rebuilds both levels to GDS, runs sign-off on each and the project's own checks, keeps going
-# after a failure, and prints one summary line
+# Rebuilds both levels and the urgent-port revision to GDS, runs sign-off on each level and
+# revision and the project's own checks, keeps going after a failure, and prints one summary line.
+# Steps that need nothing from each other run side by side: the partition's sign-off beside the
+# top's layout and the revision's change, then the sign-off of both top revisions. SIGNOFF_STEPS
+# names steps to run one after another instead.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/signoff_steps
 mkdir -p "$out"
+rm -f "$out"/*.status
 source scripts/steps.sh
-jobs=${SIGNOFF_JOBS:-8}
+# threads of sign-off: the partition's run shares the cores with the top's layout (8 threads),
+# and the two top runs share them with each other
+slice_jobs=${SIGNOFF_SLICE_JOBS:-6}
+top_jobs=${SIGNOFF_JOBS:-7}
 
-steps=${SIGNOFF_STEPS:-slice_layout slice_signoff top_layout top_signoff flat_timing targets scan_shift xcheck own_cases handoff}
-for step_name in $steps; do
+ECO_SIGNOFF=build/signoff/artery_xbar_eco
+
+run_step() {
+  local step_name=$1
   case $step_name in
     slice_layout)
       step "$step_name" make gds ;;
     slice_signoff)
-      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/port_slice.toml -j "$jobs" --record --out build/signoff/port_slice ;;
+      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/port_slice.toml -j "$slice_jobs" --record \
+        --out build/signoff/port_slice ;;
     top_layout)
       step "$step_name" make top-gds abstract ;;
+    eco_layout)
+      # the urgent-port revision: the scripted change of the routed top, its GDS and its proof
+      step "$step_name" make eco-gds eco-equiv-layout ;;
     top_signoff)
-      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar.toml -j "$jobs" --record --out build/signoff/artery_xbar ;;
+      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar.toml -j "$top_jobs" --record \
+        --out build/signoff/artery_xbar ;;
+    eco_signoff)
+      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar_eco.toml -j "$top_jobs" --record \
+        --out "$ECO_SIGNOFF" ;;
     flat_timing)
       step "$step_name" make flat-timing ;;
+    eco_flat_timing)
+      step "$step_name" make flat-timing FLAT=build/eco_flat FLAT_CONSTRAINTS=build/eco/src/constraints/artery_xbar \
+        FLAT_TOP_NETLIST=$ECO_SIGNOFF/layout/final.v FLAT_TOP_SPEF_SS=$ECO_SIGNOFF/parasitics/SS.spef \
+        FLAT_TOP_SPEF_FF=$ECO_SIGNOFF/parasitics/FF.spef ;;
     targets)
       step "$step_name" make check-targets ;;
+    eco_targets)
+      step "$step_name" make check-targets TARGETS=build/eco_targets TARGETS_TOP_RUN=$ECO_SIGNOFF ;;
     scan_shift)
       # the chains of the routed netlists, hold buffers included
       step "$step_name" make scan-shift-slice scan-shift-top \
         SCAN_SLICE_NETLIST=build/port_slice/port_slice.final.v SCAN_TOP_NETLIST=build/artery_xbar/artery_xbar.final.v ;;
+    eco_scan_shift)
+      # the revision's chains, with its new flops stitched in
+      step "$step_name" make scan-shift-top SCAN_SHIFT=build/eco_scanshift \
+        SCAN_SLICE_NETLIST=build/port_slice/port_slice.final.v SCAN_TOP_NETLIST=build/artery_xbar_eco/artery_xbar.final.v \
+        SCAN_TOP_REPORT=build/artery_xbar_eco/reports/scan_chains.rpt ;;
     xcheck)
       step "$step_name" make xcheck ;;
+    eco_xcheck)
+      step "$step_name" make eco-xcheck ;;
     own_cases)
       step "$step_name" make check-floorplan-case scan-shift-case xcheck-case flat-timing-case check-targets-case ;;
     handoff)
-      step "$step_name" make handoff ;;
+      step "$step_name" make handoff handoff-urgent ;;
     *)
       echo "unknown step $step_name"
-      failed=$((failed + 1)) ;;
+      echo FAIL >"$out/$step_name.status" ;;
   esac
-done
+}
+
+# counts a step that ran in a background lane
+absorb() {
+  if [ "$(cat "$out/$1.status" 2>/dev/null)" = ok ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$1")
+  fi
+}
+
+# each argument is a lane of steps joined by '+', run in order; the lanes run side by side
+together() {
+  local lane name pids=()
+  for lane in "$@"; do
+    ( for name in ${lane//+/ }; do run_step "$name"; done ) &
+    pids+=($!)
+  done
+  wait "${pids[@]}"
+  for lane in "$@"; do
+    for name in ${lane//+/ }; do absorb "$name"; done
+  done
+}
+
+if [ -n "${SIGNOFF_STEPS:-}" ]; then
+  for name in $SIGNOFF_STEPS; do together "$name"; done
+else
+  together slice_layout
+  together slice_signoff top_layout+eco_layout
+  together top_signoff eco_signoff
+  for name in flat_timing eco_flat_timing targets eco_targets scan_shift eco_scan_shift xcheck eco_xcheck \
+      own_cases handoff; do
+    together "$name"
+  done
+fi
 
 summary

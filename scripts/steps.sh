@@ -10,10 +10,12 @@ step() {
   echo "=== $name"
   if "$@" >"$out/$name.log" 2>&1; then
     passed=$((passed + 1))
+    echo ok >"$out/$name.status"
     echo "ok   $name ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
+    echo FAIL >"$out/$name.status"
     echo "FAIL $name ($((SECONDS - start)) s)"
     tail -n 30 "$out/$name.log"
   fi
