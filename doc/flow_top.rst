@@ -141,7 +141,7 @@ layer      shape                        width      pitch    where
 ========== ============================ ========== ======== ============
 M1, M2     rails along the rows         0.018 um   0.27 um  spine, strips
 M9         vertical straps, VDD and VSS 1.6 um     10.8 um  whole die
-M8         horizontal straps            1.6 um     10.8 um  over slices
+M8         horizontal straps            1.6 um     5.4 um   over slices
 ========== ============================ ========== ======== ============
 
 The rails reach M9 through stacked vias at most two cuts wide, so that the
@@ -154,9 +154,13 @@ The static drop at the top is limited to 2% (the partition keeps 1% of the 3%
 limit). The SoC is taken to feed the top through flip-chip bumps, VDD and VSS
 staggered, about 54 um apart across the straps and 50 um along them: 42 VDD
 and 36 VSS feed points, each on the centre line of the M9 strap under its
-bump, listed as ``[power] sources`` in ``signoff/artery_xbar.toml``. Fed so,
-with each slice charged at its own run's power, the routed top drops 1.06%
-(7.4 mV) at most (run t18).
+bump, listed as ``[power] sources`` in ``signoff/artery_xbar.toml``. A south
+slice lies under two columns of VDD bumps and only one of VSS, so its VSS
+current crosses up to 40 um of M8 to reach a bump. The M8 straps over the
+slices therefore run at half the M9 pitch, since M8 may be at most 2 um wide.
+Fed so, with each slice charged at its own run's power, the routed top drops
+1.76% on VDD and 1.62% on VSS (run t28, against 3.06% on VSS in t23 with M8 at
+the M9 pitch).
 
 Scan
 ----
@@ -289,6 +293,14 @@ slices' AXI inputs come from ports timed at that mean with a minimum delay of
 late-derated clock path. The report ``cts.slices`` lists the mean and each
 slice pin at SS and FF.
 
+The bridge sits at the west edge, next to the clock's entry, so its registers
+at the AHB-Lite ports are clocked up to 87 ps before the mean that the port
+delays count from (t23), against the 47.15 ps that sign-off allows. The stage
+then puts ``BUFx4`` buffers (LVT) ahead of those registers' clock pins, one leaf
+at a time, until the leaf's port registers come within 20 ps of the mean at
+SS. The last buffer of such a chain drives up to 32 clock pins, which a
+``BUFx2`` left at 81.6 ps of slew at TT (t28), over the 60 ps limit.
+
 The constraints are read again once the tree stands, so that the port delays
 count from the mean arrival. Repair then fixes slew and load (ports under case
 analysis included, which gives ``scan_en`` and ``test_mode`` their buffer
@@ -305,7 +317,11 @@ Routing
 
 Signals route on M2 to M7 and reach the cells' M1 pins by vias inside them;
 M8 and M9 carry only the grid. Global routing uses an adjustment of 0.25 on
-every signal layer. The stage repairs slew, load and setup on the global
+every signal layer. Nets that span more than 100 um are routed on M6 and M7,
+whose resistance per um is about a third of that of M2 and M3. Routed low, one
+such net behind a ``BUFx12`` slewed 351 ps at sign-off (t24), and repeaters on
+every long net at placement sped up the link inputs into 7,441 hold buffers
+(t27). The stage repairs slew, load and setup on the global
 routes and routes the touched nets again, but not hold: the global routes put
 the top's mean clock arrival about 76 ps later at SS than the extraction of
 the routed layout does, while the slices' clock pins hardly move, and hold
@@ -316,8 +332,8 @@ antenna check finds nothing.
 A stage after detailed routing (``repair_routed.tcl``) extracts the wires and
 mends what they show. Long nets along the spine come out of detailed routing
 with up to 1.6 times the slew that the global routes foretold, so drivers of
-pins over 300 ps are sized up a step at a time. Hold is then repaired with
-5 ps in hand, except on paths from the ports, and setup with 25 ps in hand.
+pins over 240 ps are sized up a step at a time. Hold is then repaired with
+10 ps in hand, except on paths from the ports, and setup with 25 ps in hand.
 The flow's extraction puts the top's mean clock arrival about 65 ps earlier
 than sign-off's, and the port delays count from it, so the flow reads port
 paths short for hold and long for setup. The stage routes the nets whose pins

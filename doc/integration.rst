@@ -304,6 +304,8 @@ arbitration           round robin per output and class       with bit 4 set, the
                                                              requests, unless it won that output's previous one
 top views             ``build/artery_xbar``                  ``build/artery_xbar_eco``: ``artery_xbar.gds``,
                                                              ``artery_xbar.final.v``, ``artery_xbar.final.def``
+functional SDC        ``constraints/artery_xbar/func.sdc``   the same with two-cycle paths from the five
+                                                             ``URGENT`` flops (``eco/constraints.patch``)
 sign-off              ``signoff/artery_xbar.toml``           ``signoff/artery_xbar_eco.toml``, same limits
 ===================== ====================================== ==================================================
 
@@ -312,16 +314,19 @@ partition views and SDC. A write of ``URGENT`` whose bits 3:0 exceed 8
 completes with PSLVERR in the ECO revision. With bit 4 clear, the ECO revision
 grants exactly as the base revision, so software that never sets it sees no
 difference. Software can tell the revisions apart by reading ``URGENT`` back
-after a write. The bounds that hold while ``URGENT`` is enabled are given in
-the interface document (section Where requests meet).
+after a write. No override is taken in the first cycle of a written value, so
+that the paths from ``URGENT`` have two cycles, and the SoC's timing of the
+ECO revision must use its own functional SDC. The bounds that hold while
+``URGENT`` is enabled are given in the interface document (section Where
+requests meet).
 
 The ECO revision is a script on the routed base top (``make eco-gds``) with its
 RTL change as a patch in ``eco/``. Its sign-off configuration checks against
 the routed base that the ports, pins, pin order, outline and clock tree are
-unchanged, apart from the five new ``URGENT`` flops on existing clock leaves,
-and limits the change to 300 cells added and 300 moved. The new flops join the
-top's chains 32 to 35, so the lengths of those chains must be taken from the
-revision that is used. ``make handoff`` collects the base revision's views,
+unchanged, apart from the six new flops (``URGENT`` and ``urgent_settle``) on
+existing clock leaves, and limits the change to 300 cells added and 300 moved.
+The new flops join the top's scan chains, so the lengths of chains 32 to 35
+must be taken from the revision that is used. ``make handoff`` collects the base revision's views,
 and ``make handoff-urgent`` then adds the ECO revision's top GDS, netlist,
 SPEF and SDC in ``build/handoff/urgent``.
 

@@ -334,3 +334,58 @@ keep it.
      - 42,562
      - not kept
      - :doc:`top_after_t23`
+   * - t27
+     - artery_xbar
+     - flow to GDS, repeaters by wire length (dropped)
+     - -15.6 *flow*
+     - -58.2
+     - +8.3 *flow*
+     - 0
+     - 0
+     - 50,484
+     - not kept
+     - :doc:`top_after_t23`
+   * - s13
+     - port_slice
+     - sign-off, whole, SIGNOFF PASS
+     - +20.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,024
+     - 6,399
+     - :doc:`top_after_t23`
+   * - t28
+     - artery_xbar
+     - sign-off, whole; clock-pin slew fails
+     - +24.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 42,940
+     - 6,177
+     - :doc:`top_after_t23`
+   * - e33
+     - artery_xbar, urgent-port revision
+     - scripted change of the base, routed
+     - -72.5 *flow*
+     - -7,330.5
+     - -10.6 *flow*
+     - 0
+     - 0
+     - +297
+     - not kept
+     - :doc:`eco_urgent_layout`
+   * - e38
+     - artery_xbar, urgent-port revision
+     - scripted change of the base, two-cycle URGENT paths
+     - +26.0 *flow*
+     - 0
+     - -19.1 *flow*
+     - 0
+     - 0
+     - +290
+     - not kept
+     - :doc:`eco_urgent_layout`

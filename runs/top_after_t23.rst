@@ -100,3 +100,43 @@ worst routed slew, flow 380.4 ps      334.1 ps      under 240 ps
 setup, final (flow)     +29.7 ps      -15.6 ps      +32.1 ps
 sign-off setup / hold   not run       not run       +24.6 / +6.1 ps
 ======================= ============= ============= =============
+
+Whole run of t28
+----------------
+
+The partition's own run s13 judged the same GDS first (SIGNOFF PASS, 29 checks),
+then the top's whole run t28 ran on it. The static drop now passes with every
+slice charged with the 11.63 mW of its own run, so the M8 straps at half the
+M9 pitch fixed t23's VSS drop:
+
+::
+
+  note: each port_slice counts with the 11.63 mW of its own run
+  VDD  Worstcase IR drop: 1.24e-02 V   Percentage drop  : 1.76 %
+  VSS  Worstcase IR drop: 1.13e-02 V   Percentage drop  : 1.62 %
+
+The port skew passed as well, but the buffers that delay the bridge's port
+registers broke the clock-pin slew:
+
+::
+
+  FAIL  clocks       14 of 16 items passed, 7746 s
+        fail slew/func/TT: 81.646 ps (at most 60), u_bridge.wdata[30]$_DFF_P_/CLK; 32 of 7201 pins over
+
+The tree stage had put five ``BUFx2`` in a chain ahead of the 32
+``u_bridge.wdata`` registers, and the last one drove all 32 clock pins. The
+record check failed too, on the cell area of the layout before t28 in
+``runs/signoff.csv``, which a run with ``--record`` rewrites. Every other check
+passed, drc and the timing audit included (SIGNOFF FAIL, 27 checks pass).
+
+t29
+---
+
+The delay buffers are now ``BUFx4`` (up to eight in a chain). The same timer
+with sign-off's parasitics of t29 reads the worst register clock pin at 46.3 ps
+at TT (``u_bridge.wdata[30]``, 81.6 ps in t28, where this reading gave the same
+32 pins as sign-off), the port registers within 34.4 ps of the mean at SS and
+30.2 ps at TT and FF, and a partial run gives setup +21.7 ps and hold +1.7 ps.
+Two clock gates of output 8 have 61 to 62 ps at their clock pins; sign-off's
+limit covers the 7,201 register clock pins, as t28's count shows, and not the
+gates.
