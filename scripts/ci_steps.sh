@@ -7,16 +7,29 @@ out=build/ci
 mkdir -p "$out"
 source scripts/steps.sh
 
-# the function checks need no layout, so they run beside the flow
-steps=${CI_STEPS:-function_top function_slice place_slice equiv_slice early_slice early_top floorplan scan_shift xcheck}
-background=""
+# the function checks need no layout, so they run beside the flow: the top's, and the urgent-port
+# revision's on its patched copy of the tree
+steps=${CI_STEPS:-function_top function_eco function_slice place_slice equiv_slice early_slice early_top floorplan scan_shift xcheck}
+background_names=()
+background_pids=()
+background_starts=()
 if [[ " $steps " == *" function_top "* ]]; then
   steps=${steps//function_top/}
   echo "=== function_top (in the background)"
-  background_start=$SECONDS
+  background_names+=(function_top)
+  background_starts+=($SECONDS)
   signoff_verdict "$out/function_top" "PASS|OPEN|PARTIAL" signoff/artery_xbar.toml \
     --only lock,design,bench,mutants,coverage --out "$out/signoff_function_top" -j 4 >"$out/function_top.log" 2>&1 &
-  background=$!
+  background_pids+=($!)
+fi
+if [[ " $steps " == *" function_eco "* ]]; then
+  steps=${steps//function_eco/}
+  echo "=== function_eco (in the background)"
+  background_names+=(function_eco)
+  background_starts+=($SECONDS)
+  { make eco-src && signoff_verdict "$out/function_eco" "PASS|OPEN|PARTIAL" signoff/artery_xbar_eco.toml \
+    --only lock,design,bench --out "$out/signoff_function_eco" -j 2; } >"$out/function_eco.log" 2>&1 &
+  background_pids+=($!)
 fi
 
 for step_name in $steps; do
@@ -45,16 +58,17 @@ for step_name in $steps; do
   esac
 done
 
-if [ -n "$background" ]; then
-  if wait "$background"; then
+for index in "${!background_pids[@]}"; do
+  name=${background_names[$index]}
+  if wait "${background_pids[$index]}"; then
     passed=$((passed + 1))
-    echo "ok   function_top ($((SECONDS - background_start)) s)"
+    echo "ok   $name ($((SECONDS - background_starts[index])) s)"
   else
     failed=$((failed + 1))
-    failures+=(function_top)
-    echo "FAIL function_top ($((SECONDS - background_start)) s)"
-    tail -n 30 "$out/function_top.log"
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - background_starts[index])) s)"
+    tail -n 30 "$out/$name.log"
   fi
-fi
+done
 
 summary
