@@ -31,8 +31,18 @@ puts "repair: $resized drivers sized up for slew"
 # differently (65 ps apart at SS in run t16), so hold from the ports is left to sign-off. This
 # extraction also reads the clock trunks with up to 7% less capacitance than sign-off's: the same
 # timer on t21 gave the worst hold at FF as +9.6 ps here and +1.5 ps with sign-off's parasitics,
-# and the hold margin covers that.
-set_false_path -hold -from [all_inputs]
+# and the hold margin covers that. The scan inputs are the exception: they carry data only in
+# shift, with hundreds of ps of setup to spare, and flat timing, whose mean arrival takes in the
+# slices' registers, read scan_in[33] into g_input[2]'s queue at -2.9 ps at FF (t30), where
+# sign-off with the slice abstract read +1.7 ps. Their hold is repaired here, and this session's
+# short reading of port paths gives them about 25 ps more in hand at FF.
+set hold_left_to_signoff {}
+foreach port [all_inputs] {
+    if {![string match {scan_in\[*} [get_full_name $port]]} {
+        lappend hold_left_to_signoff $port
+    }
+}
+set_false_path -hold -from $hold_left_to_signoff
 repair_timing -hold -hold_margin $routed_hold_margin -few_cells -skip_last_gasp
 repair_timing -setup -setup_margin $routed_setup_margin -few_cells -skip_last_gasp
 detailed_placement
