@@ -8,6 +8,8 @@ FLAT_SLICE_NETLIST ?= $(BUILD)/signoff/port_slice/layout/final.v
 FLAT_SLICE_SPEF_SS ?= $(BUILD)/signoff/port_slice/parasitics/SS.spef
 FLAT_SLICE_SPEF_FF ?= $(BUILD)/signoff/port_slice/parasitics/FF.spef
 FLAT_CONSTRAINTS ?= $(ROOT)/constraints/artery_xbar
+# setup slack that the base keeps at SS on the allocator's endpoints for the urgent-port change
+FLAT_ALLOCATOR_RESERVE ?= 80
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 FLAT_CASES := tests/cases/flat_timing
 
@@ -26,7 +28,7 @@ define flat_session
 		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
 		FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF="$(FLAT_SLICE_SPEF_$(2))" \
 		FLAT_SDC=$(FLAT_CONSTRAINTS)/$(1).sdc FLAT_REPORT=$(3)/$(1)_$(2).rpt \
-		FLAT_SUMMARY=$(3)/$(1)_$(2).summary $(4) \
+		FLAT_SUMMARY=$(3)/$(1)_$(2).summary FLAT_ALLOCATOR_RESERVE=$(FLAT_ALLOCATOR_RESERVE) $(4) \
 		$(call pnr_stage,scripts/flat_timing.tcl,$(3)/logs/$(1)_$(2).log) ) || echo "$(1) $(2)" >> $(3)/failed
 endef
 

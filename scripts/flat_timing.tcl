@@ -154,7 +154,15 @@ if {$hold_wns ne "" && $hold_tns ne ""} {
 # last source registers and the credit counts of every output
 set allocator_slack ""
 if {$mode eq "func" && $corner eq "SS"} {
+    # The base keeps the reserve. The urgent-port revision spends it and is timed with none
+    # (FLAT_ALLOCATOR_RESERVE=0), its figure showing what is left.
     set reserve 80
+    if {[info exists ::env(FLAT_ALLOCATOR_RESERVE)] && $::env(FLAT_ALLOCATOR_RESERVE) ne ""} {
+        set reserve $::env(FLAT_ALLOCATOR_RESERVE)
+        if {![string is integer -strict $reserve] || $reserve < 0} {
+            error "flat timing: FLAT_ALLOCATOR_RESERVE is not a whole number of ps: $reserve"
+        }
+    }
     set patterns {g_output*.u_output.u_response_arbiter.* g_output*.u_output.*.u_request_arbiter.* g_output*.u_output.*.u_credits.*}
     set endpoints [get_pins -quiet [lmap pattern $patterns {string cat $pattern /D}]]
     if {[llength $endpoints] == 0} {

@@ -40,7 +40,9 @@ run_step() {
     flat_timing)
       step "$step_name" make flat-timing ;;
     eco_flat_timing)
+      # the revision spends the allocator's reserve, so none is asked of it
       step "$step_name" make flat-timing FLAT=build/eco_flat FLAT_CONSTRAINTS=build/eco/src/constraints/artery_xbar \
+        FLAT_ALLOCATOR_RESERVE=0 \
         FLAT_TOP_NETLIST=$ECO_SIGNOFF/layout/final.v FLAT_TOP_SPEF_SS=$ECO_SIGNOFF/parasitics/SS.spef \
         FLAT_TOP_SPEF_FF=$ECO_SIGNOFF/parasitics/FF.spef ;;
     targets)
