@@ -85,6 +85,7 @@
    "+test=workload",
    "+test=latency",
    "+test=random +seed=1",
+   "+test=random +seed=3",
    "+test=errors",
    "+test=ordering",
    "+test=stress",
@@ -92,8 +93,7 @@
    "+test=ahb_apb",
    "+test=resets",
    "+test=urgent_workload",
-   "+test=urgent_random +seed=1",
-   "+test=urgent_credit_stall"
+   "+test=urgent_mix +seed=1"
   ],
   "timescale": "1ns/1ps"
  },
