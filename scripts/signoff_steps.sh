@@ -15,6 +15,13 @@ source scripts/steps.sh
 # and the two top runs share them with each other
 slice_jobs=${SIGNOFF_SLICE_JOBS:-6}
 top_jobs=${SIGNOFF_JOBS:-7}
+# SIGNOFF_RELEASE=1 applies the release bars to the three sign-off runs, for a release
+release=()
+case ${SIGNOFF_RELEASE:-0} in
+  0) ;;
+  1) release=(--release) ;;
+  *) echo "SIGNOFF_RELEASE is 0 or 1, not ${SIGNOFF_RELEASE}"; exit 2 ;;
+esac
 
 ECO_SIGNOFF=build/signoff/artery_xbar_eco
 
@@ -24,7 +31,7 @@ run_step() {
     slice_layout)
       step "$step_name" make gds ;;
     slice_signoff)
-      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/port_slice.toml -j "$slice_jobs" --record \
+      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/port_slice.toml -j "$slice_jobs" "${release[@]}" --record \
         --out build/signoff/port_slice ;;
     top_layout)
       step "$step_name" make top-gds abstract ;;
@@ -32,10 +39,10 @@ run_step() {
       # the urgent-port revision: the scripted change of the routed top, its GDS and its proof
       step "$step_name" make eco-gds eco-equiv-layout ;;
     top_signoff)
-      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar.toml -j "$top_jobs" --record \
+      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar.toml -j "$top_jobs" "${release[@]}" --record \
         --out build/signoff/artery_xbar ;;
     eco_signoff)
-      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar_eco.toml -j "$top_jobs" --record \
+      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar_eco.toml -j "$top_jobs" "${release[@]}" --record \
         --out "$ECO_SIGNOFF" ;;
     flat_timing)
       step "$step_name" make flat-timing ;;
