@@ -15,8 +15,9 @@ source scripts/steps.sh
 # and the two top runs share them with each other
 slice_jobs=${SIGNOFF_SLICE_JOBS:-6}
 top_jobs=${SIGNOFF_JOBS:-7}
-# SIGNOFF_RELEASE=1 applies the release bars to the three sign-off runs, for a release
-release=()
+# SIGNOFF_RELEASE=1 applies the release bars to the three sign-off runs, for a release. A
+# release compares the figures with runs/signoff.csv, which an earlier run wrote (--record).
+release=(--record)
 case ${SIGNOFF_RELEASE:-0} in
   0) ;;
   1) release=(--release) ;;
@@ -31,7 +32,7 @@ run_step() {
     slice_layout)
       step "$step_name" make gds ;;
     slice_signoff)
-      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/port_slice.toml -j "$slice_jobs" "${release[@]}" --record \
+      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/port_slice.toml -j "$slice_jobs" "${release[@]}" \
         --out build/signoff/port_slice ;;
     top_layout)
       step "$step_name" make top-gds abstract ;;
@@ -39,10 +40,10 @@ run_step() {
       # the urgent-port revision: the scripted change of the routed top, its GDS and its proof
       step "$step_name" make eco-gds eco-equiv-layout ;;
     top_signoff)
-      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar.toml -j "$top_jobs" "${release[@]}" --record \
+      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar.toml -j "$top_jobs" "${release[@]}" \
         --out build/signoff/artery_xbar ;;
     eco_signoff)
-      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar_eco.toml -j "$top_jobs" "${release[@]}" --record \
+      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar_eco.toml -j "$top_jobs" "${release[@]}" \
         --out "$ECO_SIGNOFF" ;;
     flat_timing)
       step "$step_name" make flat-timing ;;
