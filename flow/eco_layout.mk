@@ -54,3 +54,12 @@ $(ECO)/equiv_layout/passed: $(ECO_FINAL_ODB) $(ECO_FINAL_NETLIST) $(ECO_SYNTH)/a
 	@echo "equivalence: routed artery_xbar of the urgent-port revision against its RTL"
 	@cd $(ECO_SRC) && $(call equivalence_top,artery_xbar,$(ECO_FINAL_NETLIST),$(ECO_SYNTH),$(ECO)/equiv_layout,port_slice,clk pclk)
 	@touch $@
+
+# picture of the change beside the arbiters: new cells over the base's, as SVG and PNG
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/artery_xbar_eco.png
+
+$(ECO_TOP)/artery_xbar_eco.png: $(ECO_FINAL_DEF) $(ABSTRACT_LEF) flow/artery_xbar/picture_eco.py
+	@python3 flow/artery_xbar/picture_eco.py $(ECO_FINAL_DEF) $(ECO_TOP)/artery_xbar_eco.svg \
+		$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ABSTRACT_LEF)
+	@convert $(ECO_TOP)/artery_xbar_eco.svg $@
