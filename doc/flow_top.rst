@@ -333,10 +333,15 @@ A stage after detailed routing (``repair_routed.tcl``) extracts the wires and
 mends what they show. Long nets along the spine come out of detailed routing
 with up to 1.6 times the slew that the global routes foretold, so drivers of
 pins over 240 ps are sized up a step at a time. Hold is then repaired with
-10 ps in hand, except on paths from the ports, and setup with 25 ps in hand.
+10 ps in hand, except on paths from the ports other than the scan inputs, and
+setup with 25 ps in hand.
 The flow's extraction puts the top's mean clock arrival about 65 ps earlier
 than sign-off's, and the port delays count from it, so the flow reads port
-paths short for hold and long for setup. The stage routes the nets whose pins
+paths short for hold and long for setup. The scan inputs carry data only in
+shift and have hundreds of ps of setup to spare, so their hold is repaired
+here all the same, and the short reading gives them margin: flat timing, whose
+mean takes in the slices' registers, read ``scan_in[33]`` at -2.9 ps at FF
+before (t30) and +6.4 ps after (t31). The stage routes the nets whose pins
 changed or moved again and stops on any router marker. The final stage places
 decaps and fillers, runs the router's checker and the wiring check, and
 writes the DEF and the netlist.

@@ -328,7 +328,7 @@ chain 32 (the five ``URGENT`` flops, ahead of configuration registers) and
 chain 35 (``urgent_settle``), which then hold 1,776, 1,771, 1,771 and 1,772
 flops.
 
-e38 is the revision now in the flow. ``make eco-equiv-layout`` proves its
+e38 was the revision in the flow until e39. ``make eco-equiv-layout`` proves its
 routed netlist equivalent to the synthesis of the patched RTL, and sign-off's
 equivalence check (``--only equiv``) passes with 6 of 6 items. In a session on
 its stage database with the revision's constraints, the exception covers the
@@ -354,5 +354,111 @@ their neighbours changed in the route, which was not traced further. The
 base's own -16.5 ps is its own item. Not run on the revision: sign-off beyond
 ``equiv`` (timing in every mode, electrical, scan shift, and the frozen check,
 whose base final stage was not rebuilt after the base change), and the
-hand-off. The revision's hand-off still copies the base's functional SDC
-(``make handoff-urgent``), which lacks the exception.
+hand-off. ``make handoff-urgent`` now takes the revision's functional SDC,
+with the exception, from the patched copy of the tree.
+
+e39 and e40
+-----------
+
+e39 is e38's script on the base t29 (commit f86942a): 290 cells added, none
+moved, 30 threshold swaps, routed clean and proved equivalent, +25.2 ps on the
+top and +30.3 ps at the allocator in the script's report. Its sign-off run
+(whole, stopped before drc and the timing audit ended) passed frozen (6 of 6),
+slack (39 of 39), equiv, bench (16 of 16), rtl, coverage, routing, lvs,
+gatesim and power, and failed the slew of the new flops' scan enables:
+
+::
+
+  FAIL  electrical   ... 13 pins over at SS
+        u_config.urgent_settle$_SDFF_PP0_/SE: 547 ps (at most 320)
+        u_config.urgent[1]$_SDFFE_PP0P_/SE: 455 ps
+
+The script had hung all six scan enables on the net of one configuration
+register's enable, whose driver sits beside the configuration bus, so that the
+net reached ``urgent_settle`` among the arbiters across the spine. The script's
+timing missed it because the functional SDC holds ``scan_en`` at 0, and a net
+under case analysis gets no slew. From e40 each new flop takes its scan enable
+from the net of the register whose clock leaf it joins, a branch of the
+``scan_en`` tree that already reaches that place, and the script reads the
+six pins' slew with the scan ports free and stops above 320 ps
+(``eco.scan_enable``). The threshold repair may now also offer a cell of
+another size; such a change is taken back, since it would move pins, and
+counted.
+
+e40 is the revision that the clean ``make signoff`` at commit ad5979c built on
+the base t30 (the same layout as t29):
+
+::
+
+  added 290
+  moved 0
+  twinned 52
+  threshold_swapped 29
+  chains 1776 1771 1771 1772
+  rerouted 730
+  violations 0
+
+  u_config.urgent_settle$_SDFF_PP0_/SE      170.3
+  u_config.urgent[3]$_SDFFE_PP0P_/SE        144.9
+
+  eco: setup repair's change of load_slew19213 from BUFx5_ASAP7_75t_R to BUFx4f_ASAP7_75t_L taken back
+
+Its final stage reports +25.4 ps at SS and -23.2 ps of hold at FF (the base's
+scan input path, which the flow reads 65 ps short, as for the base), and
+``make eco-equiv-layout`` proves it equivalent to the patched RTL. The script
+now also writes the revision's chain report, which the scan shift of the
+revision reads. Sign-off of e40 is in :doc:`make_signoff_clean`: SIGNOFF
+PASS with 30 checks, and flat timing failed on the base's scan input hold.
+
+e41 is the same script on the base t31, whose routed repair now also mends
+hold from the scan inputs (26 more hold buffers): 290 cells added, none moved,
+41 threshold swaps, chains of 1,776, 1,771, 1,771 and 1,772 flops, routed clean,
++25.5 ps at SS in its final stage and equivalent to the patched RTL. Its
+sign-off run passes all 30 checks with setup +21.2 ps and hold +6.0 ps, the
+frozen check against t31 and the goals of 290 cells added and 0 moved, and
+flat timing of the revision passes in both modes at SS and FF (setup +18.7 ps,
+hold +6.0 ps, allocator +53.4 ps). The allocator's figures from the trial
+netlist on are in :doc:`allocator_loop`.
+
+.. image:: img/artery_xbar_eco.png
+   :width: 400
+   :alt: e41 around the arbiters, x 199 to 233 um and y 157 to 193 um: base cells grey, the change's logic red, urgent_settle blue
+
+``make eco-picture`` draws e41 around the arbiters (x 199 to 233 um, y 157 to
+193 um): 260 of the 290 new cells lie there, among the base's cells (grey),
+with ``urgent_settle`` (blue) among them. The other 30, the five ``URGENT``
+flops with their write, read-back and refusal logic, sit beside the
+configuration bus, outside the picture.
+
+The revision's sign-off bench
+-----------------------------
+
+Sign-off takes at most twelve bench runs. The revision's list had given three
+of the base's twelve places to urgent runs, leaving out ``test=turns`` and
+random seeds 2 and 3, and e40's mutant check caught 28 of 30 and 19 of 20 of
+the control draw, where the base's catches all. Three survivors are caught in
+the base by the runs left out:
+
+::
+
+  10  survived  slice_inbound_buffer.v:40: u_slice5.u_inbound.write_prefer_response stuck at 1
+  17  survived  output_credits.v:55: 'winner[k] & head_write[k]' stuck at 0 (output 1)
+  97  survived  slice_response_packer.v:113: u_slice7...write_candidate stuck at 1
+
+Run one at a time against e40's mutant build, ``test=random +seed=3`` catches
+17, while ``test=urgent_random`` with seeds 1 to 3 and
+``test=urgent_credit_stall`` miss all three. The list now takes random seed 3,
+and one run, ``test=urgent_mix``, holds the credit stall, the random urgent run
+and the three turn runs (commit b5be6de).
+
+The first two orders of that run failed, and both failures lie in the bench.
+With the turn runs first, the random urgent run's contest 3 at output 1 expected
+port 2 second and saw port 5 (``MISMATCH cycle 14722: contest 3 at output 1``):
+the contest check replays an arbiter model that follows only the urgent runs'
+own grants, and the turn runs had granted output 1 before it. With the turn
+runs last, the response-turn run saw the packer at port 7 send the read
+response first (``meeting 0 at port 7 did not send the write response
+first``), since it expects the alternation as reset leaves it. A fabric reset
+between the parts cures both; all 29 runs of ``make eco-bench`` then pass. Both
+checks assume a start from reset, which a run that combines tests must give
+them.

@@ -389,3 +389,102 @@ keep it.
      - +290
      - not kept
      - :doc:`eco_urgent_layout`
+   * - s14
+     - port_slice
+     - sign-off, whole, SIGNOFF PASS (clean build at 0a1709f)
+     - +20.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,024
+     - 6,399
+     - :doc:`make_signoff_clean`
+   * - t29
+     - artery_xbar
+     - sign-off, partial; BUFx4 ahead of the port registers
+     - +21.7
+     - 0
+     - +1.7
+     - 0
+     - not run
+     - 42,722
+     - not kept
+     - :doc:`top_after_t23`
+   * - e39
+     - artery_xbar, urgent-port revision
+     - sign-off, whole, stopped; scan-enable slew fails
+     - +25.2 *flow*
+     - 0
+     - -23.2 *flow*
+     - 0
+     - not run
+     - +290
+     - not kept
+     - :doc:`eco_urgent_layout`
+   * - s15
+     - port_slice
+     - make signoff at ad5979c: SIGNOFF PASS
+     - +20.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,024
+     - 6,399
+     - :doc:`make_signoff_clean`
+   * - t30
+     - artery_xbar
+     - make signoff at ad5979c: SIGNOFF PASS; flat hold fails
+     - +21.7
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 42,722
+     - 6,182
+     - :doc:`make_signoff_clean`
+   * - e40
+     - artery_xbar, urgent-port revision
+     - make signoff at ad5979c: SIGNOFF PASS; flat hold fails
+     - +21.6
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - +290
+     - 6,220
+     - :doc:`make_signoff_clean`
+   * - s16
+     - port_slice
+     - make signoff at e1ab872: SIGNOFF PASS
+     - +20.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,024
+     - 6,399
+     - :doc:`make_signoff_clean`
+   * - t31
+     - artery_xbar
+     - make signoff at e1ab872: SIGNOFF PASS; flat timing passes
+     - +21.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 42,748
+     - 6,184
+     - :doc:`make_signoff_clean`
+   * - e41
+     - artery_xbar, urgent-port revision
+     - make signoff at e1ab872: SIGNOFF PASS; flat timing passes
+     - +21.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - +290
+     - 6,222
+     - :doc:`make_signoff_clean`
