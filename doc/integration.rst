@@ -135,9 +135,9 @@ between them. ``clk`` enters on the west edge. The top's tree clocks the
 earliest flops of each slice up to 25 ps ahead of the mean arrival at the
 top's own registers at SS, and the port delays count from that mean. The SoC
 must therefore count its budgets at these ports from a point one insertion
-delay of the top's tree after the ``clk`` port. The sign-off run t23 put that
-mean at 482 ps at SS, 360 ps at TT and 290 ps at FF (its clock check's port
-register lines).
+delay of the top's tree after the ``clk`` port. The sign-off run t32 put that
+mean at 449 ps at SS, 338 ps at TT and 275 ps at FF (its clock check's port
+register lines); the revision's tree is the base's.
 
 Only the APB register block crosses between the domains, with a four-phase
 handshake. The APB side holds address, data and direction in registers and
@@ -145,7 +145,7 @@ raises a request. The ``clk`` side synchronizes it, performs the access and
 raises an acknowledge, which the APB side synchronizes in turn. The request
 and the acknowledge each pass two flops. The crossings are listed in
 ``signoff/artery_xbar.toml``, and sign-off's crossing check passed on them in
-t23.
+t32 and in the revision's run e42.
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. ``rst_n`` is released through
@@ -237,16 +237,16 @@ with the power of the partition's own run.
 =============== ====== ================ ================ ==========================
 level           share  VDD              VSS              run
 =============== ====== ================ ================ ==========================
-partition       1%     0.144%           0.129%           s11
-top             2%     1.688%           3.059%           t23
-both levels     3%     1.832%           3.188%           s11 and t23
+partition       1%     0.144%           0.129%           s17
+top             2%     1.765%           1.619%           t32
+both levels     3%     1.908%           1.748%           s17 and t32
 =============== ====== ================ ================ ==========================
 
-The VSS drop of t23 (21.4 mV at ``u_slice6``) comes from the bumps: each
-south slice lies under two columns of VDD bumps and one of VSS. The flow now
-draws the M8 straps over the slices at half the M9 pitch, which no whole run
-has judged yet. Power is 11.6 mW a partition, 4.8 mW of it in the register
-files (s11), and 98.2 mW for the block with its eight partitions (t23). All these
+The revision drops 1.770% and 1.623% at the top (e42). A south slice lies
+under two columns of VDD bumps and one of VSS, so the M8 straps over the
+slices run at half the M9 pitch. Power is 11.6 mW a partition, 4.8 mW of it in the register
+files (s17), and 98.1 mW for the block with its eight partitions (t32; 99.5 mW
+for the revision on its urgent-port workload, e42). All these
 figures rest on the register files' typical views and, at the top, on the
 partition's abstract, so they are estimates. Only the static drop is
 analysed. Dynamic drop is not measured.
@@ -334,19 +334,21 @@ SPEF and SDC in ``build/handoff/urgent``.
 Open items
 ----------
 
-The block is not signed off. It is signed off when one ``make signoff`` run
-gives SIGNOFF PASS at every level, for the base and the ECO revision, and the
-project's own checks pass. ``signoff/pending`` lists every open item with its
-best figure, and it is the list to read. In the recorded runs the state is:
+Nothing is open in ``signoff/pending``. Release 1.0 (commit 4327af7) was
+built and signed off by one ``make signoff SIGNOFF_RELEASE=1`` from a clean
+checkout: SIGNOFF PASS under the release bars for the partition (s17), the
+base top (t32) and the ECO revision (e42), with flat timing of both revisions,
+the target checks, the scan shift, the reset checks, every own check's
+bad-input case and the hand-off passing (``runs/make_signoff_clean.rst``).
+What the figures rest on, and what was not analysed:
 
-* the partition passes its whole sign-off run (SIGNOFF PASS, s11, in the
-  clean ``make signoff`` at commit 87486ad);
-* the top's whole run in that ``make signoff`` (t23) passes 27 checks and
-  fails two: the VSS drop (3.06% against 2%) and the clock arrival at the
-  AHB-Lite port registers (86.9 ps from the mean against 47.15 ps). The flow
-  has been changed for both, and no whole run has judged the change yet;
-* flat timing of both levels passes in both modes at SS and FF (setup
-  +20.1 ps, hold +1.5 ps, allocator +131.9 ps, link clocks 26.9 ps);
-* the sum of the levels' VSS drop is 3.19% on s11 and t23;
-* the ECO revision's RTL patch and testbench pass, and its scripted layout
-  change does not close (``runs/eco_urgent_layout.rst``).
+* the register files have typical-only views, so every path through them, the
+  power and the IR drop are estimates, and the top's figures rest on the
+  partition's abstract;
+* only the static drop is analysed, and only with the bump plan above;
+* the revision's bench checks assume a start from reset in its contest and
+  turn runs, so a run that combines them resets the fabric between them
+  (``runs/eco_urgent_layout.rst``);
+* a mutant of ``urgent_settle`` would survive the bench, which cannot pin the
+  cycle of an ``URGENT`` write; the RTL assertion ``urgent_settled`` covers it
+  in simulation, and sign-off's mutant check leaves assertions out.

@@ -488,3 +488,36 @@ keep it.
      - +290
      - 6,222
      - :doc:`make_signoff_clean`
+   * - s17
+     - port_slice
+     - release run at 4327af7: SIGNOFF PASS, release bars
+     - +20.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,024
+     - 6,399
+     - :doc:`make_signoff_clean`
+   * - t32
+     - artery_xbar
+     - release run at 4327af7: SIGNOFF PASS, release bars
+     - +21.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 42,748
+     - 6,184
+     - :doc:`make_signoff_clean`
+   * - e42
+     - artery_xbar, urgent-port revision
+     - release run at 4327af7: SIGNOFF PASS, release bars
+     - +21.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - +290
+     - 6,222
+     - :doc:`make_signoff_clean`
