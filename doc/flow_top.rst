@@ -240,6 +240,9 @@ layers. Each timing view is written in a session of its own with one corner's
 libraries, from the partition's constraints without their ``set_driving_cell``
 lines. With several corners loaded every view takes the slow clock-to-output,
 and a driving cell on the clock port is counted into every arc of the model.
+In the views of the release run (t32) the clock-to-output arcs span 362 to
+844 ps at SS, 265 to 570 ps at TT and 208 to 416 ps at FF, so the fast view
+keeps its own delays and the top's hold check at FF is not hidden.
 
 Results at placement
 ~~~~~~~~~~~~~~~~~~~~
