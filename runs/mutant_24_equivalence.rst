@@ -76,3 +76,21 @@ Mutant 24 is therefore not shown to be equivalent, and it stays a survivor of
 the mutant check (29 of 30 caught, above the bar of 26). The helper designs and
 relations of the attempts above were run outside the repository and are not
 kept.
+
+Verdict of sign-off's mutant check
+----------------------------------
+
+From run s15 on, the partition's whole sign-off runs prove this mutant
+equivalent themselves, and count it among the equivalent mutants instead of
+the survivors. The mutant list of the release run s17 has this row:
+
+.. code-block:: text
+
+   24,all,equivalent,,"rtl/slice/slice_request_packer.v:138: u_request_packer.take
+   stuck at 1 as the condition of 'end else if (take) begin', in the logic of
+   u_request_packer.write_control_valid"
+
+   PASS  mutants  100 % (at least 85), 30 of 30 caught (3 others proved equivalent)
+
+The own proof above still has no answer. Mutant 24 therefore counts as
+equivalent on the strength of sign-off's proof alone.
