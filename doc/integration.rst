@@ -110,7 +110,10 @@ The functional constraints hold these exceptions, each with its reason in
   they reach only the clear pins of the reset synchronizers;
 * the path from ``presetn`` to ``apb_pready``, and the paths through each
   slice's ``rst_n`` pin to its ten gated AXI outputs, are false, because the
-  release edge cannot pass the gate;
+  release edge cannot pass the gate (the testbench fails in every run when one
+  of these outputs is high during its reset or in the first cycle after it, in
+  the check ``slice_reset_quiet`` for the AXI outputs and in the ``apb_pready``
+  checks after ``presetn`` for the APB output);
 * paths between ``pclk`` and ``clk`` are bounded to 943 ps in each direction
   ignoring clock latency, with hold cut (10 ns in ``shift``).
 
