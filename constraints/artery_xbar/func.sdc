@@ -84,6 +84,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # PREADY is gated with the synchronized presetn. Its fall on assertion is asynchronous, and the
 # release edge cannot pass, because pready_q is still held at zero by the registered reset.
+# The testbench checks after presetn in tb/artery_xbar_tb.sv fail on apb_pready high after
+# presetn rises, before the first pclk edge or between the first and second pclk edges
+# ("apb_pready high after presetn rose ..."), and on apb_pready high while presetn is low.
 set_false_path -from [get_ports presetn] -to [get_ports apb_pready]
 
 # The slices gate their AXI valid and ready outputs with their rst_n pin in the same way. The

@@ -35,10 +35,14 @@ puts "repair: $resized drivers sized up for slew"
 # shift, with hundreds of ps of setup to spare, and flat timing, whose mean arrival takes in the
 # slices' registers, read scan_in[33] into g_input[2]'s queue at -2.9 ps at FF (t30), where
 # sign-off with the slice abstract read +1.7 ps. Their hold is repaired here, and this session's
-# short reading of port paths gives them about 25 ps more in hand at FF.
+# short reading of port paths gives them about 25 ps more in hand at FF. The AHB-Lite inputs are
+# repaired here too, as far as their setup allows: release 1.0 (run t32) ended this stage with
+# ahb_hready through one AND4 into the enable of the bridge's address clock gate at -1.8 ps at
+# FF, whose clock arrives 39 ps after the mean, while sign-off read the path as met.
 set hold_left_to_signoff {}
 foreach port [all_inputs] {
-    if {![string match {scan_in\[*} [get_full_name $port]]} {
+    set name [get_full_name $port]
+    if {![string match {scan_in\[*} $name] && ![string match {ahb_*} $name]} {
         lappend hold_left_to_signoff $port
     }
 }
