@@ -57,3 +57,23 @@ $(ECO)/equiv/passed: $(ECO_SYNTH)/artery_xbar.v
 	@echo "equivalence: artery_xbar of the urgent-port revision against its RTL"
 	@cd $(ECO_SRC) && $(call equivalence_top,artery_xbar,$<,$(ECO_SYNTH),$(ECO)/equiv,port_slice,clk pclk)
 	@touch $@
+
+# mutants of urgent_settle, on which the two-cycle paths from URGENT rest: each patch in
+# tests/cases/eco_settle also takes out the RTL assertion urgent_settled, as sign-off's mutant
+# runs leave it out, so only the bench's own check can catch them
+ECO_SETTLE_CASES := tests/cases/eco_settle
+ECO_SETTLE_MUTANTS := $(ECO_SETTLE_CASES)/never_set.patch $(ECO_SETTLE_CASES)/late.patch
+
+.PHONY: eco-settle-mutants eco-settle-mutants-case
+
+eco-settle-mutants: eco-src
+	@scripts/eco_settle_mutants.sh $(ECO_SRC) $(ECO)/mutants $(ECO_SETTLE_MUTANTS) | tee $(ECO)/mutants.out; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# the check's own case: a patch that changes no behaviour must be reported as a survivor
+eco-settle-mutants-case: eco-src
+	@scripts/eco_settle_mutants.sh $(ECO_SRC) $(ECO)/mutants_case $(ECO_SETTLE_CASES)/harmless.patch \
+	  > $(ECO)/mutants_case.out; status=$$?; cat $(ECO)/mutants_case.out; \
+	if [ $$status -ne 0 ] && grep -qx 'harmless: survived' $(ECO)/mutants_case.out \
+	  && grep -q '^unmutated: passes' $(ECO)/mutants_case.out; then echo "eco-settle-mutants-case pass"; \
+	else echo "eco-settle-mutants-case FAIL: the harmless patch was not reported as a survivor"; false; fi

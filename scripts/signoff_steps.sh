@@ -70,6 +70,9 @@ run_step() {
       step "$step_name" make xcheck ;;
     eco_xcheck)
       step "$step_name" make eco-xcheck ;;
+    eco_mutants)
+      # the revision's bench against mutants of urgent_settle, and the check's own case
+      step "$step_name" make eco-settle-mutants eco-settle-mutants-case ;;
     own_cases)
       step "$step_name" make check-floorplan-case scan-shift-case xcheck-case flat-timing-case check-targets-case ;;
     handoff)
@@ -110,7 +113,7 @@ else
   together slice_signoff top_layout+eco_layout
   together top_signoff eco_signoff
   for name in flat_timing eco_flat_timing targets eco_targets scan_shift eco_scan_shift xcheck eco_xcheck \
-      own_cases handoff; do
+      eco_mutants own_cases handoff; do
     together "$name"
   done
 fi
