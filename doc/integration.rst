@@ -319,7 +319,15 @@ grants exactly as the base revision, so software that never sets it sees no
 difference. Software can tell the revisions apart by reading ``URGENT`` back
 after a write. No override is taken in the first cycle of a written value, so
 that the paths from ``URGENT`` have two cycles, and the SoC's timing of the
-ECO revision must use its own functional SDC. The bounds that hold while
+ECO revision must use its own functional SDC. Three checks stand behind those
+two-cycle paths: the revision's bench run ``urgent_settle_cycle`` (also inside
+sign-off's run ``urgent_mix``) takes the cycle in which the configuration bus
+loads ``URGENT`` from the design and compares every grant with the model, and
+fails on ``urgent_settle`` never set or set a cycle late
+(``make eco-settle-mutants``); ``make eco-urgent-proof`` proves the revision
+equal to a copy whose readers of ``URGENT`` see an arbitrary value in the
+cycle after each load; the RTL assertion ``urgent_settled`` fails in
+simulation on an override in that cycle (``runs/urgent_multicycle.rst``). The bounds that hold while
 ``URGENT`` is enabled are given in the interface document (section Where
 requests meet).
 
@@ -352,6 +360,6 @@ What the figures rest on, and what was not analysed:
 * the revision's bench checks assume a start from reset in its contest and
   turn runs, so a run that combines them resets the fabric between them
   (``runs/eco_urgent_layout.rst``);
-* a mutant of ``urgent_settle`` would survive the bench, which cannot pin the
-  cycle of an ``URGENT`` write; the RTL assertion ``urgent_settled`` covers it
-  in simulation, and sign-off's mutant check leaves assertions out.
+* the revision's bench takes the load cycle of ``URGENT`` from the design's
+  hierarchy (``urgent_loads``), so it follows the configuration bus's state
+  names; a change of those names must change the bench with it.

@@ -77,3 +77,20 @@ eco-settle-mutants-case: eco-src
 	if [ $$status -ne 0 ] && grep -qx 'harmless: survived' $(ECO)/mutants_case.out \
 	  && grep -q '^unmutated: passes' $(ECO)/mutants_case.out; then echo "eco-settle-mutants-case pass"; \
 	else echo "eco-settle-mutants-case FAIL: the harmless patch was not reported as a survivor"; false; fi
+
+# proof of the two-cycle paths from URGENT (eco/proof), and its own case on the mutant that never
+# sets urgent_settle, which must fail it
+.PHONY: eco-urgent-proof eco-urgent-proof-case eco-urgent-checks
+
+eco-urgent-proof: eco-src
+	@eco/proof/run_proof.sh $(ECO_SRC) $(ECO)/proof
+
+eco-urgent-proof-case: eco-src
+	@rm -rf $(ECO)/proof_case && mkdir -p $(ECO)/proof_case && cp -R $(ECO_SRC) $(ECO)/proof_case/src
+	@patch -p1 -d $(ECO)/proof_case/src --forward --batch --fuzz=0 < $(ECO_SETTLE_CASES)/never_set.patch > /dev/null
+	@if eco/proof/run_proof.sh $(ECO)/proof_case/src $(ECO)/proof_case/work; then \
+	  echo "eco-urgent-proof-case FAIL: the proof passed on a revision that never sets urgent_settle"; false; \
+	else echo "eco-urgent-proof-case pass"; fi
+
+# the revision's own checks of the two-cycle paths from URGENT
+eco-urgent-checks: eco-settle-mutants eco-settle-mutants-case eco-urgent-proof eco-urgent-proof-case
