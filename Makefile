@@ -13,6 +13,7 @@ include scripts/scan_shift.mk
 include scripts/flat_timing.mk
 include scripts/xcheck_case.mk
 include scripts/check_targets.mk
+include scripts/allocator_loop.mk
 include eco/eco.mk
 include flow/eco_layout.mk
 include flow/handoff.mk
@@ -33,6 +34,7 @@ help:
 	@echo "early-slice, early-top  sign-off's early checks of each level's constraints"
 	@echo "flat-timing   both levels timed flat, func and shift at SS and FF; flat-timing-case its bad inputs"
 	@echo "check-targets targets that sign-off does not measure, from both levels' sign-off runs"
+	@echo "allocator-loop  the allocator loop's setup slack from the trial netlist to the revision, after signoff"
 	@echo "signoff       both levels to GDS, sign-off of each, and the project's own checks"
 	@echo "handoff       GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 
