@@ -320,14 +320,16 @@ difference. Software can tell the revisions apart by reading ``URGENT`` back
 after a write. No override is taken in the first cycle of a written value, so
 that the paths from ``URGENT`` have two cycles, and the SoC's timing of the
 ECO revision must use its own functional SDC. Three checks stand behind those
-two-cycle paths: the revision's bench run ``urgent_settle_cycle`` (also inside
-sign-off's run ``urgent_mix``) takes the cycle in which the configuration bus
-loads ``URGENT`` from the design and compares every grant with the model, and
-fails on ``urgent_settle`` never set or set a cycle late
+two-cycle paths: in the project's bench, a monitor bound into the
+configuration bus records each load of ``URGENT``, and run
+``urgent_settle_cycle`` compares every grant with the model at those cycles
+and fails on ``urgent_settle`` never set or set a cycle late
 (``make eco-settle-mutants``); ``make eco-urgent-proof`` proves the revision
 equal to a copy whose readers of ``URGENT`` see an arbitrary value in the
 cycle after each load; the RTL assertion ``urgent_settled`` fails in
-simulation on an override in that cycle (``runs/urgent_multicycle.rst``). The bounds that hold while
+simulation on an override in that cycle (``runs/urgent_multicycle.rst``).
+Sign-off's bench may not reach inside the design, so it searches each access
+for the write's cycle and would not catch those mutants. The bounds that hold while
 ``URGENT`` is enabled are given in the interface document (section Where
 requests meet).
 
@@ -360,6 +362,9 @@ What the figures rest on, and what was not analysed:
 * the revision's bench checks assume a start from reset in its contest and
   turn runs, so a run that combines them resets the fabric between them
   (``runs/eco_urgent_layout.rst``);
-* the revision's bench takes the load cycle of ``URGENT`` from the design's
-  hierarchy (``urgent_loads``), so it follows the configuration bus's state
-  names; a change of those names must change the bench with it.
+* the project's revision bench takes the load cycle of ``URGENT`` from a
+  monitor bound into the configuration bus (``tb/urgent_load_monitor.sv`` in
+  ``eco/bench.patch``), so it follows that module's state names; sign-off's
+  bench, which may not reach inside the design, searches for the cycle and
+  does not catch a mutant of ``urgent_settle``, which the project's target
+  and the proof do.

@@ -14,17 +14,27 @@ stands behind the exception, the mutants it catches and the proof.
 The bench check
 ---------------
 
-The revision's bench (``eco/bench.patch``) records the clk edges at which the
-configuration bus loads ``URGENT``, read from the design's hierarchy
-(``urgent_loads`` in ``tb/artery_xbar_tb.sv``: state ``ACCESS`` with a write of
-kind ``URGENT``), and checks that the register holds the written value from
-that edge on. ``judge_writes`` in ``tb/artery_tests.sv`` no longer searches for
-the cycle in which a write reaches the allocator: it takes the recorded load,
-holds the override off in the cycle after the edge and lets it act from the
-next, as ``doc/interface.rst`` specifies, replays every output's grants in the
-model and compares them with the grants seen at the ports. An access that
+The revision's bench (``eco/bench.patch``) gains ``tb/urgent_load_monitor.sv``,
+bound into the configuration bus: it records the clk edges at which the bus
+loads ``URGENT`` (state ``ACCESS`` with a write of kind ``URGENT``) and fails
+when the register does not hold the written value from that edge on. With the
+monitor bound, ``judge_writes`` in ``tb/artery_tests.sv`` no longer searches
+for the cycle in which a write reaches the allocator: it takes the recorded
+load, holds the override off in the cycle after the edge and lets it act from
+the next, as ``doc/interface.rst`` specifies, replays every output's grants in
+the model and compares them with the grants seen at the ports. An access that
 loads nothing must leave ``URGENT`` as it was (a write cut by presetn), and two
-loads in one access fail.
+loads in one access fail. Each judged write prints ``URGENT load cycles from
+the configuration bus``.
+
+Sign-off's bench may not reach inside the design (its ``design`` check fails
+on it: a first version that read the hierarchy from ``tb/artery_xbar_tb.sv``
+failed ``bench/inside`` in a CI dry run), so the monitor is in the project's
+Verilator build alone (``TB_MONITORS`` in the patched ``tb/tb.mk``) and not in
+``designs/artery_xbar_eco.json``. Without it, ``judge_writes`` searches each
+access for the cycle as release 1.0 did. The interface leaves that cycle open
+between the access's start and end, and a grant in it may use the old value,
+the new one or neither, so a bench that sees only the ports cannot pin it.
 
 The new run ``urgent_settle_cycle`` writes ``URGENT`` 24 times while three
 ports send 1-beat reads to output 6 and three others, a cycle later, to
@@ -36,8 +46,8 @@ cycle 2276. Sign-off runs at most twelve runs of a bench, so
 ``urgent_settle_cycle`` is also the first part of ``urgent_mix``, followed by a
 fabric reset.
 
-The offset between the bench's count of the load edge and the model's count of
-the cycle in which the override is held off is 1 (``URGENT_LOAD_TO_TURN``):
+The offset between the monitor's count of the load edge and the model's count
+of the cycle in which the override is held off is 1 (``URGENT_LOAD_TO_TURN``):
 ``urgent_settle_cycle`` fails with 0 (``port 1 ... granted at cycle 2274,
 model 2276``) and with 2 (``port 1 ... granted at cycle 2667, model 2669``) on
 the unmutated revision, and passes with 1, so the run fixes the cycle on both
@@ -70,14 +80,19 @@ that copy reported as a survivor. ``make signoff`` runs both (step
   harmless: survived
   eco-settle-mutants-case pass
 
-Over the revision's whole bench (30 runs, ``make bench`` in a mutated copy),
-``never_set`` fails ``urgent_write_under_traffic``, ``urgent_settle_cycle``
-and ``urgent_mix`` (10 grants against the model in the last), and ``late``
-fails the same three (14 grants in ``urgent_mix``); every other run passes. The
-bench as released at 1.0 passes all 29 of its runs on both mutants, which is
-the survivor that release listed. With the assertion left in, both mutants
-stop every run that writes ``URGENT`` under traffic at ``class_arbiter.v:80``
-(``urgent_settled``), as before; the assertion stays in the RTL.
+Over the revision's whole bench with the load cycles known (30 runs,
+``make bench`` in a mutated copy), ``never_set`` fails
+``urgent_write_under_traffic``, ``urgent_settle_cycle`` and ``urgent_mix``
+(10 grants against the model in the last), and ``late`` fails the same three
+(14 grants in ``urgent_mix``); every other run passes. The bench as released
+at 1.0 passes all 29 of its runs on both mutants, which is the survivor that
+release listed, and so does the searching bench with ``urgent_settle_cycle``
+added (both runs pass on both mutants): sign-off's bench, and so sign-off's
+mutant runs, still cannot catch them, and the project's own target and the
+proof below stand behind the exception. With the assertion left in, both
+mutants stop every run that writes ``URGENT`` under traffic at
+``class_arbiter.v:80`` (``urgent_settled``), as before; the assertion stays in
+the RTL.
 
 The proof
 ---------

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The urgent-port revision's bench against mutants of urgent_settle, on which the two-cycle paths
-# from URGENT rest. Arguments: the patched source tree, a work folder, then mutant patches (-p1 on
+# from URGENT rest. The project's bench build binds tb/urgent_load_monitor.sv into the design, so the
+# runs hold the override off in the cycle after each recorded load of URGENT. Arguments: the patched source tree, a work folder, then mutant patches (-p1 on
 # the tree). A copy with no patch must pass the runs below; each mutant must fail at least one of
 # them on a grant against the model (a MISMATCH line). Prints a line per copy and exits 1 when the
 # copy with no patch fails, a mutant survives, or a copy can't be patched, built or run to a verdict.
@@ -45,6 +46,11 @@ run_copy() {
       return 2
     fi
   done
+  # the runs must have judged the writes at the load cycles that the bound monitor records
+  if ! grep -q 'URGENT load cycles from the configuration bus' "$dir"/run*.log; then
+    echo "$name: no run judged the writes at the recorded load cycles (the load monitor is not bound)"
+    return 2
+  fi
   if [ $failed -eq 1 ]; then
     echo "$name: caught, $first"
     return 1
