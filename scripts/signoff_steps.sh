@@ -71,8 +71,12 @@ run_step() {
     eco_xcheck)
       step "$step_name" make eco-xcheck ;;
     eco_mutants)
-      # the revision's bench against mutants of urgent_settle, and the check's own case
-      step "$step_name" make eco-settle-mutants eco-settle-mutants-case ;;
+      # the two-cycle paths from URGENT: the revision's bench against mutants of urgent_settle,
+      # the proof, and the cases of both
+      step "$step_name" make eco-urgent-checks ;;
+    allocator_loop)
+      # the allocator loop's table from the trial netlist to the revision (runs/allocator_loop.rst)
+      step "$step_name" make allocator-loop ;;
     own_cases)
       step "$step_name" make check-floorplan-case scan-shift-case xcheck-case flat-timing-case check-targets-case ;;
     handoff)
@@ -112,8 +116,8 @@ else
   together slice_layout
   together slice_signoff top_layout+eco_layout
   together top_signoff eco_signoff
-  for name in flat_timing eco_flat_timing targets eco_targets scan_shift eco_scan_shift xcheck eco_xcheck \
-      eco_mutants own_cases handoff; do
+  for name in flat_timing eco_flat_timing allocator_loop targets eco_targets scan_shift eco_scan_shift xcheck \
+      eco_xcheck eco_mutants own_cases handoff; do
     together "$name"
   done
 fi
