@@ -13,32 +13,47 @@ placement and global-route repair (28 ps of the clock plus 80 ps), and flat
 timing checks it on the base. Every figure below is the worst setup slack at SS
 over the 665 endpoints, against the plain 28 ps of uncertainty.
 
-================================ ========== ======== ==================================================
-stage                            slack      under 80 run, and where the figure comes from
-================================ ========== ======== ==================================================
-trial netlist: synthesis, ideal  +78.4 ps   1        the top's synthesis in the clean ``make signoff``
-clocks, no wires                                     at ad5979c, timed in a session with the functional
-                                                     SDC and no parasitics
-placement: estimated wires,      +126.3 ps  0        t30 and t31, ``reports/place.endpoints``
-ideal clocks
-routed base, the flow's          +119.1 ps  0        t30 and t31, a session on ``artery_xbar.final.odb``
-extraction, propagated clocks                        after ``extract_parasitics``
-base, flat sign-off timing       +128.9 ps  0        t31 and s16, ``make flat-timing`` (commit e1ab872)
-revision e5                      -768.4 ps           :doc:`eco_urgent_layout`, first netlist with every
-                                                     register but the pointers equal to the RTL's
-e33, override after the round    -42.5 ps            :doc:`eco_urgent_layout`
-robin's winner
-e38, two cycles from ``URGENT``  +26.9 ps            :doc:`eco_urgent_layout`
-e41, the ECO script's report     +35.7 ps   17       ``reports/eco.allocator`` of the clean
-                                                     ``make signoff`` at e1ab872
-e41, routed, a session as for    +35.4 ps   17       ``artery_xbar.final.odb`` of the revision
-the base
-e41, flat sign-off timing        +53.4 ps   n/a      e41 and s16, ``make flat-timing`` on the revision's
-                                                     netlist, SPEF and SDC, with no reserve asked
-================================ ========== ======== ==================================================
+``make allocator-loop`` makes the table from the build that ``make signoff``
+leaves, and ``make signoff`` runs it (step ``allocator_loop``): three timing
+sessions of the router's timer (``scripts/allocator_loop.tcl``: the
+synthesized top with ideal clocks and no wires, and each routed top after the
+kit's extraction with propagated clocks), the placement stage's
+``reports/place.endpoints``, the ECO script's ``reports/eco.allocator`` and
+the allocator lines of flat timing. It writes ``build/allocator_loop/table.txt``
+and fails on a missing input or a line it cannot read (seen: run before the
+revision's flat timing existed, it stopped with ``cannot read
+.../eco_flat/logs/func_SS.log``). The figures below are from the run that
+recorded release 1.0.1 (t33, e43 and s18, :doc:`make_signoff_clean`):
 
-The ECO rows e5 to e38 are from the script's report on earlier bases (t22 and
-its rebuild); :doc:`eco_urgent_layout` gives each base's own figure.
+::
+
+  stage                                                     slack_ps endpoints under_80
+  trial netlist: synthesis, ideal clocks, no wires             +78.4       665        1
+  base, placement: estimated wires, ideal clocks              +126.3       665        0
+  base, routed: the flow's extraction, propagated clocks      +119.1       665        0
+  base, flat sign-off timing                                  +128.9       665        0
+  revision, the ECO script's report                            +32.2         -        -
+  revision, routed: the flow's extraction                      +31.9       665       18
+  revision, flat sign-off timing                               +50.1       665        -
+  the change used 87.2 ps in the flow's extraction and 78.8 ps in flat sign-off timing, against the 80 ps reserve
+
+The ECO script's report lists the worst paths only, so it gives no count, and
+flat timing of the revision asks no reserve (``FLAT_ALLOCATOR_RESERVE=0``), so
+its count is of endpoints under 0 ps. Release 1.0 (runs t31, e41 and s16) had
+the same base figures, and +35.7, +35.4 and +53.4 ps for the revision, which
+used 75.5 ps in flat timing; release 1.0.1's base differs from 1.0's only in
+the hold buffers of the AHB-Lite inputs (:doc:`top_ahb_hold`), and the
+revision built on it by the same script used 3.3 ps more. The release 1.0
+figures of the trial netlist and the routed stages came from timing sessions
+outside the make targets, which ``make allocator-loop`` now scripts; on the
+1.0.1 base it gives the same +78.4 and +119.1 ps as those sessions gave on
+1.0's, which the AHB-Lite hold buffers do not reach.
+
+The earlier ECO trials on bases t22 and its rebuild, which led to the script,
+are in :doc:`eco_urgent_layout`: e5 (-768.4 ps, the first netlist with every
+register but the pointers equal to the RTL's), e33 (-42.5 ps, override after
+the round robin's winner) and e38 (+26.9 ps, two cycles from ``URGENT``). They
+are history of the design of the change and are not rebuilt.
 
 The trial netlist's worst path runs from output 5's ``pending_write`` credit
 flag through the credit sum and the round robin into its ``pointer_mask[2]``:
@@ -74,17 +89,19 @@ output 5's ``pointer_mask[2]``:
   g_output[5]...u_request_arbiter.pointer_mask[2]/D       1283.3   required 1319.0
   slack (MET)                                               35.7
 
-The change therefore took 83.7 ps in the flow's extraction (+119.1 to +35.4 ps)
-and 75.5 ps in flat sign-off timing (+128.9 to +53.4 ps): within the 80 ps
-reserve as sign-off reads it, and 3.7 ps beyond it as the flow does. The paths
+At release 1.0 (e41) the change took 83.7 ps in the flow's extraction (+119.1
+to +35.4 ps) and 75.5 ps in flat sign-off timing (+128.9 to +53.4 ps). At
+release 1.0.1 (e43) it takes 87.2 ps in the flow's extraction and 78.8 ps in
+flat sign-off timing: within the 80 ps reserve as sign-off reads it, 1.2 ps
+short of using it all, and 7.2 ps beyond it as the flow does. The paths
 from the five ``URGENT`` flops are two-cycle paths in the revision's SDC
 (``eco/constraints.patch``), so the figure counts the request, turn and
 choice logic and not the decoding of the register.
 
-How the trial figure was taken: a session of the router's timer read the
+How the trial figure is taken: ``scripts/allocator_loop.tcl`` reads the
 synthesized top (``build/flow/artery_xbar/synth/artery_xbar.v``) with the
 partition's SS view and the functional SDC, no parasitics and ideal clocks,
-and reported ``slack_max`` on the D pins of ``allocator_patterns``; the routed
-figures came from the same session on the final databases after
-``extract_parasitics`` with the kit's extraction rules. These sessions are not
-part of the flow.
+and reports ``slack_max`` on the D pins of ``allocator_patterns``; the routed
+figures come from the same script on the final databases after
+``extract_parasitics -for_timing`` with the kit's extraction rules, the
+revision's with its own SDC.

@@ -1,6 +1,42 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.0.1: the run that recorded it
+---------------------------------------
+
+Release 1.0.1 rebuilt the top (the AHB-Lite hold repair,
+:doc:`top_ahb_hold`, and a comment in the functional SDC) and changed the
+revision's bench (:doc:`urgent_multicycle`), so the sign-off figures were
+recorded again before the release run. ``make signoff`` ran on the kept
+``build/`` at commit 09e5cac, on 15 cores beside other work, and rebuilt what
+those commits touch. Its revision sign-off failed the design check: that
+version of the bench read the configuration bus from inside the design, which
+sign-off's bench may not do (``fail bench/inside: 7 places where the bench
+reaches inside the design``). The bench was changed (commit 598313b: the
+monitor is bound in the project's own bench build only), and the revision's
+layout, its sign-off with ``--record`` and the steps that read it
+(``eco_flat_timing eco_targets handoff``) ran again; ``allocator_loop`` and
+``eco_mutants`` were added to the steps after it and ran on the same build.
+
+=============== ====== ======= ==================================================================
+step            result time    figures
+=============== ====== ======= ==================================================================
+slice_signoff   ok     1133 s  s18: SIGNOFF PASS, 28 passed; setup +20.4, hold +9.0 ps (as s17)
+top_layout      ok     --      t33: 42,809 cells, built before the run (flow hold -1.8 to +4.6 ps)
+top_signoff     ok     2508 s  t33: SIGNOFF PASS, 29 passed; setup +16.6 ps, hold +6.3 ps
+eco_signoff     ok     --      e43: SIGNOFF PASS, 30 passed; setup +20.8 ps, hold +5.2 ps;
+                               290 added, 0 moved (run again alone, 51 min)
+flat_timing     ok     42 s    setup +19.7 ps, hold +6.4 ps at FF, allocator +128.9 ps, link 40.5 ps
+eco_flat_timing ok     --      setup +18.8 ps, hold +5.2 ps at FF, allocator +50.1 ps, link 39.4 ps
+allocator_loop  ok     7 s     the change used 78.8 ps of the 80 ps reserve in flat timing
+targets         ok     2 s     13 pass: VDD 1.908%, VSS 1.748%; 339,001 cells, +0.1%
+eco_targets     ok     2 s     13 pass: VDD 1.913%, VSS 1.752%; 339,291 cells, +0.2%
+eco_mutants     ok     82 s    both urgent_settle mutants caught, proof passes, both cases fail
+=============== ====== ======= ==================================================================
+
+The other steps (layouts of the partition, scan shift, reset checks, own
+cases, hand-off) passed as before.
+
 Release 1.0, at commit 4327af7
 ------------------------------
 

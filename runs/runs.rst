@@ -521,3 +521,36 @@ keep it.
      - +290
      - 6,222
      - :doc:`make_signoff_clean`
+   * - s18
+     - port_slice
+     - make signoff recording 1.0.1: SIGNOFF PASS
+     - +20.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,024
+     - 6,399
+     - :doc:`make_signoff_clean`
+   * - t33
+     - artery_xbar
+     - make signoff recording 1.0.1: SIGNOFF PASS; AHB-Lite hold repaired in the flow; flat timing passes
+     - +16.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 42,809
+     - 6,189
+     - :doc:`top_ahb_hold`
+   * - e43
+     - artery_xbar, urgent-port revision
+     - make signoff recording 1.0.1: SIGNOFF PASS; flat timing passes, 78.8 ps of the allocator reserve used
+     - +20.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - +290
+     - 6,228
+     - :doc:`make_signoff_clean`
