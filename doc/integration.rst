@@ -347,13 +347,14 @@ SPEF and SDC in ``build/handoff/urgent``.
 Open items
 ----------
 
-Nothing is open in ``signoff/pending``. Release 1.0 (commit 4327af7) was
+Nothing is open in ``signoff/pending``. Release 1.0.1 (commit 07f95f0) was
 built and signed off by one ``make signoff SIGNOFF_RELEASE=1`` from a clean
-checkout: SIGNOFF PASS under the release bars for the partition (s17), the
-base top (t32) and the ECO revision (e42), with flat timing of both revisions,
-the target checks, the scan shift, the reset checks, every own check's
-bad-input case and the hand-off passing (``runs/make_signoff_clean.rst``).
-What the figures rest on, and what was not analysed:
+checkout: SIGNOFF PASS under the release bars for the partition (s19), the
+base top (t34) and the ECO revision (e44), with flat timing of both revisions,
+the allocator loop's table, the target checks, the scan shift, the reset
+checks, the revision's mutants and proof, every own check's bad-input case and
+the hand-off passing (``runs/make_signoff_clean.rst``). What the figures rest
+on, and what was not analysed:
 
 * the register files have typical-only views, so every path through them, the
   power and the IR drop are estimates, and the top's figures rest on the

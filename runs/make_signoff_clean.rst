@@ -1,6 +1,48 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.0.1, at commit 07f95f0
+--------------------------------
+
+``make signoff SIGNOFF_RELEASE=1`` ran once on a clean clone of 07f95f0, with
+an empty ``build/`` and an empty home folder, on 15 cores (a CI dry run on the
+same commit shared them for its first nine minutes). Its three sign-off runs
+apply the release bars: nothing may be open, and the figures must match
+``runs/signoff.csv``, which the run below recorded; the lock item compared the
+clone with the locked limits and testbench. It took 3,790 s (1 h 3 min) and
+ended ``18 passed, 0 failed``.
+
+=============== ====== ======= ==================================================================
+step            result time    figures
+=============== ====== ======= ==================================================================
+slice_layout    ok     85 s    synthesis and the partition's flow to GDS
+top_layout      ok     265 s   t34: 42,809 cells; the flow's own hold at FF +4.6 ps
+eco_layout      ok     87 s    e44: 290 cells added, 0 moved, routed clean, equivalent
+slice_signoff   ok     1001 s  s19: SIGNOFF PASS, 29 checks with the record; setup +20.4, hold +9.0 ps
+top_signoff     ok     2492 s  t34: SIGNOFF PASS, 30 checks; setup +16.6 ps, hold +6.3 ps
+eco_signoff     ok     2355 s  e44: SIGNOFF PASS, 31 checks; setup +20.8 ps, hold +5.2 ps
+flat_timing     ok     39 s    setup +19.7 ps, hold +6.4 ps at FF, allocator +128.9 ps, link 40.5 ps
+eco_flat_timing ok     37 s    setup +18.8 ps, hold +5.2 ps at FF, allocator +50.1 ps, link 39.4 ps
+allocator_loop  ok     6 s     trial +78.4, routed base +119.1, revision +31.9 ps; 78.8 ps used flat
+targets         ok     2 s     13 pass: VDD 1.908%, VSS 1.748% over both levels; 339,001 cells
+eco_targets     ok     2 s     13 pass: VDD 1.913%, VSS 1.752%; 339,291 cells
+scan_shift      ok     6 s     37 chains of the routed netlists
+eco_scan_shift  ok     3 s     the revision's chains
+xcheck          ok     1 s     no control output unknown after reset
+eco_xcheck      ok     1 s     the same on the revision
+eco_mutants     ok     74 s    both urgent_settle mutants caught; the URGENT proof passes; both
+                               cases fail as they must
+own_cases       ok     36 s    every own check rejects its bad input
+handoff         ok     5 s     both revisions' views with checksums
+=============== ====== ======= ==================================================================
+
+Every figure equals the recording run's (t33, e43, s18), as the record check
+shows; the layouts repeat it cell for cell. Excerpts:
+``runs/excerpts/port_slice_s19.txt``, ``artery_xbar_t34.txt``,
+``artery_xbar_eco_e44.txt``, ``flat_timing_t34_e44.txt`` and
+``check_targets_s19_t34_e44.txt``. The top's picture in ``runs/img`` was drawn
+from this run's final DEF (``make top-picture-final``).
+
 Release 1.0.1: the run that recorded it
 ---------------------------------------
 

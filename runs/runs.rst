@@ -554,3 +554,36 @@ keep it.
      - +290
      - 6,228
      - :doc:`make_signoff_clean`
+   * - s19
+     - port_slice
+     - release run at 07f95f0: SIGNOFF PASS, release bars
+     - +20.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,024
+     - 6,399
+     - :doc:`make_signoff_clean`
+   * - t34
+     - artery_xbar
+     - release run at 07f95f0: SIGNOFF PASS, release bars
+     - +16.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 42,809
+     - 6,189
+     - :doc:`make_signoff_clean`
+   * - e44
+     - artery_xbar, urgent-port revision
+     - release run at 07f95f0: SIGNOFF PASS, release bars
+     - +20.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - +290
+     - 6,228
+     - :doc:`make_signoff_clean`
