@@ -17,6 +17,7 @@ include scripts/allocator_loop.mk
 include eco/eco.mk
 include flow/eco_layout.mk
 include flow/handoff.mk
+include flow/grade.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -37,6 +38,7 @@ help:
 	@echo "allocator-loop  the allocator loop's setup slack from the trial netlist to the revision, after signoff"
 	@echo "signoff       both levels to GDS, sign-off of each, and the project's own checks"
 	@echo "handoff       GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
+	@echo "grade-1g12-layout  both levels to GDS at the 1.12 GHz grade's 893 ps, in build/1g12"
 
 ci:
 	scripts/ci_steps.sh

@@ -1,0 +1,31 @@
+# The 1.12 GHz grade (893 ps, doc/plan.rst, section Speed grade 1.12 GHz): a copy of the source
+# tree with the fabric period set for the grade by scripts/grade_tree.py, built by the copy's own
+# make in build/1g12, so that the release's build and its 943 ps files stay as they are.
+
+GRADE_1G12 := $(BUILD)/1g12
+GRADE_1G12_SRC := $(GRADE_1G12)/src
+GRADE_1G12_PS := 893
+GRADE_TREE := rtl tb model tools flow constraints scripts designs signoff Makefile eco tests
+GRADE_1G12_MAKE = $(MAKE) --no-print-directory -C $(GRADE_1G12_SRC) BUILD=$(GRADE_1G12)/build
+
+.PHONY: grade-1g12-src grade-1g12-layout
+
+grade-1g12-src: $(GRADE_1G12_SRC)/graded
+
+$(GRADE_1G12)/keys/src: FORCE
+	@mkdir -p $(@D)
+	@find $(GRADE_TREE) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(GRADE_1G12_SRC)/graded: $(GRADE_1G12)/keys/src scripts/grade_tree.py
+	@echo "grade 1g12: copy of the source tree at $(GRADE_1G12_PS) ps"
+	@rm -rf $(GRADE_1G12_SRC)
+	@mkdir -p $(GRADE_1G12_SRC)
+	@cp -R $(GRADE_TREE) $(GRADE_1G12_SRC)
+	@scripts/grade_tree.py $(GRADE_1G12_SRC) $(GRADE_1G12_PS)
+	@touch $@
+
+# both levels to GDS at the grade's period, with the partition's abstracts
+grade-1g12-layout: grade-1g12-src
+	@$(GRADE_1G12_MAKE) gds
+	@$(GRADE_1G12_MAKE) top-gds abstract

@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Sets the fabric period of a speed grade in a copy of the source tree (make grade-1g12-src).
+
+The grade's constraints are the release's, by mode, with the fabric period changed and every
+exception and its reason kept: the period and the bounds that equal one fabric period. The
+testbench's period, the mutant script's and the design descriptions' follow. Each edit must find
+exactly the text it replaces, so a change of the release's files that this script does not know
+stops it instead of leaving a 943 ps line in the grade.
+
+Usage: grade_tree.py TREE PERIOD_PS
+"""
+import pathlib
+import sys
+
+RELEASE_PS = 943
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: grade_tree.py TREE PERIOD_PS")
+    tree = pathlib.Path(sys.argv[1])
+    period = int(sys.argv[2])
+    if not 500 <= period < RELEASE_PS:
+        sys.exit(f"grade_tree: a period of {period} ps is not a faster grade of {RELEASE_PS} ps")
+    ns_old = f"{RELEASE_PS / 1000:.3f}"
+    ns_new = f"{period / 1000:.3f}"
+    # file, text, replacement, count
+    edits = [
+        ("constraints/port_slice/func.sdc", f"set period {RELEASE_PS}\n", f"set period {period}\n", 1),
+        ("constraints/artery_xbar/func.sdc", f"create_clock -name clk -period {RELEASE_PS} ",
+         f"create_clock -name clk -period {period} ", 1),
+        ("constraints/artery_xbar/func.sdc", f"set_max_delay {RELEASE_PS} -ignore_clock_latency",
+         f"set_max_delay {period} -ignore_clock_latency", 3),
+        ("eco/constraints.patch", f" set_max_delay {RELEASE_PS} -ignore_clock_latency",
+         f" set_max_delay {period} -ignore_clock_latency", 1),
+        ("tb/tb.mk", f"TB_PERIOD_NS := {ns_old}\n", f"TB_PERIOD_NS := {ns_new}\n", 1),
+        ("scripts/eco_settle_mutants.sh", f"period_ns={ns_old}\n", f"period_ns={ns_new}\n", 1),
+        ("designs/port_slice.json", f": {ns_old}", f": {ns_new}", 2),
+        ("designs/artery_xbar.json", f": {ns_old}", f": {ns_new}", 2),
+        ("designs/artery_xbar_eco.json", f": {ns_old}", f": {ns_new}", 2),
+    ]
+    for name, old, new, count in edits:
+        path = tree / name
+        text = path.read_text()
+        found = text.count(old)
+        if found != count:
+            sys.exit(f"grade_tree: {name}: expected {count} of {old.strip()!r}, found {found}")
+        path.write_text(text.replace(old, new))
+    # nothing of the release's period may be left in the constraints
+    for path in sorted((tree / "constraints").rglob("*.sdc")):
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            if str(RELEASE_PS) in line and not line.lstrip().startswith("#"):
+                sys.exit(f"grade_tree: {path.relative_to(tree)}:{number} still holds {RELEASE_PS}: {line.strip()}")
+    print(f"grade_tree: fabric period {period} ps in {tree}")
+
+
+if __name__ == "__main__":
+    main()
