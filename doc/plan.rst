@@ -586,3 +586,39 @@ into the queues' head-control registers, whose slack in the base is +63 ps at
 SS, so the layout ECO also gives about 40 cells on those paths a faster
 threshold voltage in place. The allocator's own endpoints keep about 27 ps of
 the 80 ps reserve.
+
+
+Speed grade 1.12 GHz
+--------------------
+
+The SoC's faster bin needs the same block at a fabric clock of 893 ps
+(1.12 GHz, 8.96 GB/s per port per direction), as a second implementation of
+the same RTL beside the release at 943 ps, which stays as it is. Everything
+above holds unchanged except the fabric period: 893 ps at SS (0.63 V,
+100 C) with hold at FF, 28 ps setup and 8 ps hold uncertainty, 5% OCV, APB at
+100 MHz asynchronous, scan shift at 100 MHz, both modes. The SoC's port delays
+do not scale (425 ps on AXI4, 380 ps on AHB-Lite, 5 ns on APB), so the
+internal share of every port path shrinks by 50 ps. Outlines, layers, the SLVT
+cap of 32% of cells, the static IR drop of 3% per rail, 8 cycles per burst, at
+most 12 cycles of latency and the 32 macros are those of the release; the
+function stays cycle-exact to the reference model with no added stage, and
+the urgent-port revision is built on the grade's routed base by the same
+script, within 300 cells added or moved, with the partitions and the clock
+tree frozen. The limits are ``signoff/port_slice_1g12.limits.toml`` and
+``signoff/artery_xbar_1g12.limits.toml``.
+
+The grade's constraints are the release's, by mode, with the fabric period
+set for 893 ps and every exception and its reason unchanged. They are not
+kept as files of their own: ``make grade-1g12-src`` copies the source tree
+into ``build/1g12/src`` and sets the period there (``scripts/grade_tree.py``),
+and the copy's make builds the grade in ``build/1g12/build``
+(``make grade-1g12-layout``).
+
+The grade is not signed off. The first layouts at 893 ps, with the
+release's implementation and the partition's budgets of 943 ps, miss on the
+link's two handshake loops, by 27.7 ps in the partition (``li_phase`` to
+``li_ready``) and 74.5 ps at the top (``lo_phase`` to ``lo_ready`` of slice
+5), and on the configuration broadcast into one slice by 5.4 ps
+(``runs/grade_1g12_first_look.rst``). The partition's port budgets for the
+link are to be derived again from the top's wires and logic on those loops
+(``doc/flow.rst``, section Budgets).

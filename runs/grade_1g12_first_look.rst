@@ -1,0 +1,99 @@
+The 1.12 GHz grade: first layouts at 893 ps
+===========================================
+
+The faster grade closes the same RTL at a fabric period of 893 ps, everything
+else as specified (doc/plan.rst, section Speed grade 1.12 GHz). This record
+gives the first layouts of both levels at 893 ps, before any change for the
+grade: what limits the released implementation there. They are not signed
+off.
+
+How they were made
+------------------
+
+``make grade-1g12-layout`` at commit 07f95f0 plus the commit that adds
+``flow/grade.mk`` and ``scripts/grade_tree.py``. The target copies the source
+tree into ``build/1g12/src`` and sets the fabric period there with
+``scripts/grade_tree.py``: the top's clock and its three one-period bounds
+(``set_max_delay``, exceptions and reasons unchanged), the partition's
+``period``, the bench's and the mutant script's period and the design
+descriptions. Every edit must find exactly the release's text; run a second
+time on the same copy it stops with ``grade_tree: constraints/port_slice/func.sdc:
+expected 1 of 'set period 943', found 0``. The copy's own make then builds the
+partition and the top to GDS in ``build/1g12/build``, with the release's
+flows, the partition's port budgets of 943 ps (doc/flow.rst, section Budgets)
+and 8 threads. Both layouts took 5 min together.
+
+Partition
+---------
+
+========================= ========== ========== =========== ====== =======
+stage (flow's timing, SS) setup WNS  setup TNS  hold        cells  SLVT
+========================= ========== ========== =========== ====== =======
+placement                 +6.3 ps    0          -7.7 ps     30,898 4.8%
+clock tree                -32.5 ps   -32.5 ps   +0.6 ps     36,293 4.3%
+global route              -30.3 ps   -35.3 ps   +5.3 ps     37,093 5.5%
+final                     -27.7 ps   -27.7 ps   +5.6 ps     37,093 5.5%
+========================= ========== ========== =========== ====== =======
+
+One path fails: the link's combinational loop through the partition, from
+``li_phase[2]`` (input delay 350 ps) through the input buffer, the class
+decode and the select of the registered ready flag to ``li_ready`` (output
+delay 400 ps). At 943 ps it had 943 - 28 - 350 - 400 = 165 ps; at 893 ps it has
+115 ps, and the path takes about 100 ps of cells plus derates:
+
+::
+
+  623.1 v input external delay        li_phase[2] (in)
+  647.1 v input3375/Y                 BUFx6f_ASAP7_75t_SL
+  656.1 ^ rebuffer722/Y               INVx8_ASAP7_75t_SL
+  667.2 v _28309_/Y                   OAI21x1_ASAP7_75t_SL
+  681.7 ^ _28310_/Y                   AOI21x1_ASAP7_75t_SL
+  696.3 v remap4802/Y                 OAI22x1_ASAP7_75t_SL
+  721.3 v output3707/Y                BUFx6f_ASAP7_75t_SL
+  722.8 v li_ready (out)              slack -27.7 ps
+
+The next paths are the AXI4 ports at +11.0 ps and more (``m_axi_wready`` into
+``u_axi_manager.u_w_out``): their external delays do not scale with the
+period, and the repair kept them met with SLVT at 5.5% of cells.
+
+Top
+---
+
+========================= ========== ========== =========== ====== =======
+stage (flow's timing)     setup WNS  setup TNS  hold        cells  SLVT
+========================= ========== ========== =========== ====== =======
+placement                 +98.3 ps   0          +16.4 ps    33,998 7.5%
+clock tree                +20.9 ps   0          +6.0 ps     37,764 11.1%
+global route              -128.3 ps  -564.9 ps  -36.1 ps    43,630 12.9%
+final                     -74.5 ps   -79.9 ps   +9.5 ps     44,157 12.8%
+========================= ========== ========== =========== ====== =======
+
+Two endpoints fail at the end:
+
+* -74.5 ps: the link's other loop, from ``u_slice5/lo_phase[1]`` (the
+  partition's abstract gives 408 ps from its clock pin at SS) through 14
+  buffers along the spine to the link input port's ready logic and back into
+  ``u_slice5/lo_ready`` (107 ps of setup in the abstract). At 943 ps it met;
+  the partition's budgets of 600 ps out and 450 ps in leave the top no room to
+  give back the 50 ps;
+* -5.4 ps: ``u_config.cfg_addr[5]`` into ``u_slice2``, the configuration
+  broadcast (400 ps input budget of the partition).
+
+The bridge's address compare, the released top's worst path at 943 ps
+(``u_bridge.address[14]`` into ``u_bridge.state[2]``, +29.4 ps in the flow),
+reads +1.1 ps here after repair, and the paths between the input ports'
+request queues (``head_control_q``) +9.3 ps. At placement the allocator's 665
+endpoints keep +134.6 ps (``reports/place.endpoints``, the flow aiming at the
+80 ps reserve), so at placement the base keeps the reserve that the
+urgent-port revision needs; the routed and flat figures at 893 ps are not yet
+measured. The top is 1,348 cells larger than the release's (44,157 against
+42,809) and its SLVT share 12.8% against 14.7%.
+
+What it decides
+---------------
+
+Both failures are the link's two handshake loops, whose budgets split one
+fabric period between the partition and the top. The partition's port budgets
+for 893 ps must be derived again from the top's wires and logic on those
+loops (doc/flow.rst, section Budgets) before either level is closed; the AXI4
+and AHB-Lite port budgets stay, since their external delays do not scale.
