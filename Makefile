@@ -14,6 +14,7 @@ include scripts/flat_timing.mk
 include scripts/xcheck_case.mk
 include scripts/check_targets.mk
 include scripts/allocator_loop.mk
+include scripts/link_loops.mk
 include eco/eco.mk
 include flow/eco_layout.mk
 include flow/handoff.mk
@@ -39,6 +40,7 @@ help:
 	@echo "signoff       both levels to GDS, sign-off of each, and the project's own checks"
 	@echo "handoff       GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "grade-1g12-layout  both levels to GDS at the 1.12 GHz grade's 893 ps, in build/1g12"
+	@echo "link-loops    the link's handshake loops at the routed top, slice by slice; grade-1g12-link-loops at 893 ps"
 
 ci:
 	scripts/ci_steps.sh

@@ -89,11 +89,42 @@ urgent-port revision needs; the routed and flat figures at 893 ps are not yet
 measured. The top is 1,348 cells larger than the release's (44,157 against
 42,809) and its SLVT share 12.8% against 14.7%.
 
+The link's loops, slice by slice
+--------------------------------
+
+``make link-loops`` (``scripts/link_loops.tcl``) gives the worst setup slack
+at SS through each link pin of each slice on a routed top, with the
+partition's abstract for its part of each loop, propagated clocks and the
+kit's extraction rules; ``make grade-1g12-link-loops`` runs it in the grade's
+copy. Worst over the eight slices:
+
+============================= ================== ==================
+pins                          release top (t33), grade top, 893 ps
+                              943 ps
+============================= ================== ==================
+``li_phase``, ``li_ready``    +106.7, +84.9 ps   +42.8, +42.8 ps
+``li_data``                   +84.9 ps           +58.9 ps
+``lo_phase``, ``lo_ready``    +76.2, +64.1 ps    -74.5, -74.5 ps
+``lo_data``                   +64.1 ps           +17.9 ps
+============================= ================== ==================
+
+Run on the release's build, the session stopped once on a bad input of its
+own making (``link loops: u_slice0_27 has no pin li_valid``: a clock buffer
+named like a slice), and now takes only the eight partitions.
+
 What it decides
 ---------------
 
 Both failures are the link's two handshake loops, whose budgets split one
-fabric period between the partition and the top. The partition's port budgets
-for 893 ps must be derived again from the top's wires and logic on those
-loops (doc/flow.rst, section Budgets) before either level is closed; the AXI4
-and AHB-Lite port budgets stay, since their external delays do not scale.
+fabric period between the partition and the top. The ``li`` loop fails only
+in the partition's own run: with the partition's real delay in it, the top
+still has +42.8 ps on it at 893 ps, so the partition's budgets of 350 ps in
+and 400 ps out ask about 70 ps more of it than the top uses. The ``lo`` loop
+fails at the top, and only through slice 5, whose loop lost 139.5 ps from
+943 ps to 893 ps (+65.0 to -74.5 ps): 50 ps of period and about 90 ps of a
+longer route through 14 buffers in the grade's layout, while the next slice
+keeps +15.9 ps. The partition's port budgets for the link at 893 ps are to be
+derived again from these figures (doc/flow.rst, section Budgets), and the
+top's placement of the link input port's ready logic for slice 5 examined,
+before either level is closed; the AXI4 and AHB-Lite port budgets stay, since
+their external delays do not scale.
