@@ -243,6 +243,17 @@ ports                           dir    delay ps  origin
 ``scan_in``, ``scan_out``       both   3,500     shift mode, 10 ns clock
 =============================== ====== ========= =====================================================
 
+At the 1.12 GHz grade (893 ps) the AXI4, AHB-Lite, APB, scan and
+configuration budgets stay, since the SoC's delays and the top's registered
+broadcast do not scale; the internal share of those paths shrinks by 50 ps.
+The link from the crossbar takes 330 ps in (``li_*``) and 380 ps out
+(``li_ready``) instead of 350 and 400: the grade's first top layout used about
+680 ps of that loop's 865 ps on its worst slice, with the partition's real
+delay in it (``runs/grade_1g12_first_look.rst``, g1), and 710 ps leaves the
+partition 155 ps for its part. ``scripts/grade_tree.py`` writes these budgets
+into the grade's copy of the tree. The link to the crossbar (``lo_*`` out 600,
+``lo_ready`` in 450) keeps its budgets; the partition met them at 893 ps.
+
 The link from the crossbar is a combinational loop through the partition:
 ``li_phase`` and ``li_data[63]`` arrive at 350 ps and ``li_ready`` is due
 400 ps before the edge, which leaves 943 - 28 - 350 - 400 = 165 ps for the

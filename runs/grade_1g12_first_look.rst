@@ -1,14 +1,16 @@
 The 1.12 GHz grade: first layouts at 893 ps
 ===========================================
 
+Runs g1 and g2 of the grade.
+
 The faster grade closes the same RTL at a fabric period of 893 ps, everything
 else as specified (doc/plan.rst, section Speed grade 1.12 GHz). This record
 gives the first layouts of both levels at 893 ps, before any change for the
 grade: what limits the released implementation there. They are not signed
 off.
 
-How they were made
-------------------
+How they were made (g1)
+-----------------------
 
 ``make grade-1g12-layout`` at commit 07f95f0 plus the commit that adds
 ``flow/grade.mk`` and ``scripts/grade_tree.py``. The target copies the source
@@ -23,8 +25,8 @@ partition and the top to GDS in ``build/1g12/build``, with the release's
 flows, the partition's port budgets of 943 ps (doc/flow.rst, section Budgets)
 and 8 threads. Both layouts took 5 min together.
 
-Partition
----------
+Partition (g1)
+--------------
 
 ========================= ========== ========== =========== ====== =======
 stage (flow's timing, SS) setup WNS  setup TNS  hold        cells  SLVT
@@ -56,8 +58,8 @@ The next paths are the AXI4 ports at +11.0 ps and more (``m_axi_wready`` into
 ``u_axi_manager.u_w_out``): their external delays do not scale with the
 period, and the repair kept them met with SLVT at 5.5% of cells.
 
-Top
----
+Top (g1)
+--------
 
 ========================= ========== ========== =========== ====== =======
 stage (flow's timing)     setup WNS  setup TNS  hold        cells  SLVT
@@ -128,3 +130,59 @@ derived again from these figures (doc/flow.rst, section Budgets), and the
 top's placement of the link input port's ready logic for slice 5 examined,
 before either level is closed; the AXI4 and AHB-Lite port budgets stay, since
 their external delays do not scale.
+
+Second layouts: the partition's link budgets for 893 ps (g2)
+------------------------------------------------------------
+
+From g1, the top uses about 680 ps of the ``li`` loop's 865 ps (893 ps less
+28 ps of uncertainty) on its worst slice: 865 ps less the partition's 142.7 ps
+on the loop (115 ps of budget and -27.7 ps) less the +42.8 ps left at the top.
+The release's budgets ask it for 750 ps. ``scripts/grade_tree.py`` now sets
+the grade's partition budgets to 330 ps for ``li_*`` in and 380 ps for
+``li_ready`` out (710 ps), which leaves the partition 155 ps for the loop and
+the top about 30 ps beyond what it used in g1 (doc/flow.rst, section Budgets).
+Nothing else changed. ``make grade-1g12-layout``, both levels, 6 min.
+
+Partition: every stage meets, and the loop is no longer alone at the bottom:
+
+========================= ========== ========== =========== ====== =======
+stage (flow's timing, SS) setup WNS  setup TNS  hold        cells  SLVT
+========================= ========== ========== =========== ====== =======
+clock tree                +6.6 ps    0          +5.6 ps     36,490 6.4%
+global route              +7.5 ps    0          +6.9 ps     37,188 9.0%
+final                     +9.4 ps    0          +7.1 ps     37,188 9.0%
+========================= ========== ========== =========== ====== =======
+
+The worst paths: ``li_phase[1]`` to ``li_ready`` +9.4 ps, ``m_axi_wready``
+into ``u_axi_manager.u_w_out.total[1]`` +17.1 ps, ``m_axi_rvalid`` into
+``u_r_fifo`` +19.3 ps. SLVT rose from 5.5% to 9.0% of cells.
+
+Top, with the new partition's abstract:
+
+========================= ========== ========== =========== ====== =======
+stage (flow's timing)     setup WNS  setup TNS  hold        cells  SLVT
+========================= ========== ========== =========== ====== =======
+placement                 +98.9 ps   0          +16.2 ps    33,981 7.0%
+clock tree                +26.7 ps   0          +10.0 ps    38,444 10.9%
+global route              -64.7 ps   -10,480.7  -47.4 ps    43,980 14.4%
+final                     -17.4 ps   -67.4 ps   +9.4 ps     46,220 13.7%
+========================= ========== ========== =========== ====== =======
+
+``make grade-1g12-link-loops``: ``li_phase`` and ``li_ready`` +72.0 ps,
+``li_data`` +73.7 ps, ``lo_data`` +30.7 ps, ``lo_phase`` and ``lo_ready``
+-17.4 ps. The allocator's endpoints keep +114.3 ps at placement. Eight
+endpoint groups still fail at the end, none by more than 17.4 ps:
+
+* -17.4 ps, slice 5's ``lo`` loop, and -8.2 ps, slice 1's;
+* -15.1 ps, ``u_slice1`` to ``scan_out[6]`` in the functional mode (the port
+  budget that the SoC leaves to the implementation, 200 ps);
+* -8.5 ps, ``u_config.cfg_addr[2]`` into ``u_slice2``;
+* -6.1 to -2.6 ps, the bridge's address compare into ``u_bridge.state[2]``
+  and ``u_bridge.target``, as the release's worst path foretold.
+
+Global routing takes the worst path from +26.7 to -64.7 ps with 10.5 ns of
+total negative slack, which the later repair brings back to -17.4 ps; the top
+grew by 2,063 cells over g1. The next steps are the bridge's compare as a
+tree, slice 5's and slice 1's ``lo`` loops through the link input ports' ready
+logic, and what global routing costs, each judged at placement or global route
+before routing again.

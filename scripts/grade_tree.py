@@ -2,7 +2,8 @@
 """Sets the fabric period of a speed grade in a copy of the source tree (make grade-1g12-src).
 
 The grade's constraints are the release's, by mode, with the fabric period changed and every
-exception and its reason kept: the period and the bounds that equal one fabric period. The
+exception and its reason kept: the period and the bounds that equal one fabric period, and the
+partition's link budgets derived for the grade. The
 testbench's period, the mutant script's and the design descriptions' follow. Each edit must find
 exactly the text it replaces, so a change of the release's files that this script does not know
 stops it instead of leaving a 943 ps line in the grade.
@@ -13,6 +14,14 @@ import pathlib
 import sys
 
 RELEASE_PS = 943
+
+# the partition's link budgets in ps, release and grade, by period (doc/flow.rst, section Budgets)
+LINK_BUDGETS = {
+    893: {
+        ("input", "[get_ports {li_valid li_phase* li_data*}]"): (350, 330),
+        ("output", "[get_ports li_ready]"): (400, 380),
+    },
+}
 
 
 def main():
@@ -27,6 +36,15 @@ def main():
     # file, text, replacement, count
     edits = [
         ("constraints/port_slice/func.sdc", f"set period {RELEASE_PS}\n", f"set period {period}\n", 1),
+    ]
+    # the partition's link budgets of the grade, derived in doc/flow.rst (section Budgets)
+    budgets = LINK_BUDGETS.get(period)
+    if budgets is None:
+        sys.exit(f"grade_tree: no link budgets for {period} ps")
+    for (kind, ports), (release, grade) in budgets.items():
+        edits.append(("constraints/port_slice/func.sdc", f"set_{kind}_delay {{*}}$outside -max {release} {ports}",
+                      f"set_{kind}_delay {{*}}$outside -max {grade} {ports}", 1))
+    edits += [
         ("constraints/artery_xbar/func.sdc", f"create_clock -name clk -period {RELEASE_PS} ",
          f"create_clock -name clk -period {period} ", 1),
         ("constraints/artery_xbar/func.sdc", f"set_max_delay {RELEASE_PS} -ignore_clock_latency",
