@@ -52,7 +52,7 @@ make target               runs
 ``place``                 the partition through placement
 ``shift-timing``          the placed partition under the shift-mode
                           constraints
-``equiv``               the placed netlist against the RTL
+``equiv``                 the placed netlist against the RTL
 ``check-floorplan``       ``scripts/check_floorplan`` on the placed DEF
 ``check-floorplan-case``  the same check on ``tests/cases/check_floorplan``,
                           which it must reject

@@ -170,8 +170,9 @@ final                     -17.4 ps   -67.4 ps   +9.4 ps     46,220 13.7%
 
 ``make grade-1g12-link-loops``: ``li_phase`` and ``li_ready`` +72.0 ps,
 ``li_data`` +73.7 ps, ``lo_data`` +30.7 ps, ``lo_phase`` and ``lo_ready``
--17.4 ps. The allocator's endpoints keep +114.3 ps at placement. Eight
-endpoint groups still fail at the end, none by more than 17.4 ps:
+-17.4 ps. The allocator's endpoints keep +114.3 ps at placement. The final
+report's failing paths (total negative slack 67.4 ps, none worse than
+-17.4 ps):
 
 * -17.4 ps, slice 5's ``lo`` loop, and -8.2 ps, slice 1's;
 * -15.1 ps, ``u_slice1`` to ``scan_out[6]`` in the functional mode (the port

@@ -587,3 +587,47 @@ keep it.
      - +290
      - 6,228
      - :doc:`make_signoff_clean`
+   * - g1
+     - port_slice, 893 ps grade
+     - flow to GDS with the release's budgets
+     - -27.7 *flow*
+     - -27.7 *flow*
+     - +5.6 *flow*
+     - n/a
+     - 0
+     - 37,093
+     - not kept
+     - :doc:`grade_1g12_first_look`
+   * - g1
+     - artery_xbar, 893 ps grade
+     - flow to GDS with the release's implementation
+     - -74.5 *flow*
+     - -79.9 *flow*
+     - +9.5 *flow*
+     - n/a
+     - 0
+     - 44,157
+     - not kept
+     - :doc:`grade_1g12_first_look`
+   * - g2
+     - port_slice, 893 ps grade
+     - flow to GDS, link budgets 330 ps in and 380 ps out
+     - +9.4 *flow*
+     - 0
+     - +7.1 *flow*
+     - n/a
+     - 0
+     - 37,188
+     - not kept
+     - :doc:`grade_1g12_first_look`
+   * - g2
+     - artery_xbar, 893 ps grade
+     - flow to GDS on g2's partition
+     - -17.4 *flow*
+     - -67.4 *flow*
+     - +9.4 *flow*
+     - n/a
+     - 0
+     - 46,220
+     - not kept
+     - :doc:`grade_1g12_first_look`
