@@ -33,3 +33,15 @@ grade-1g12-layout: grade-1g12-src
 # the link's handshake loops of the grade's routed top
 grade-1g12-link-loops: grade-1g12-src
 	@$(GRADE_1G12_MAKE) link-loops
+
+# sign-off's early checks of the grade's constraints: the placed partition, and the synthesized
+# top against the grade partition's views (signoff/*_1g12.toml)
+.PHONY: grade-1g12-early
+
+grade-1g12-early: grade-1g12-layout
+	@signoff run signoff/port_slice_1g12.toml --early $(GRADE_1G12)/build/port_slice/port_slice.placed.def \
+	  --out $(GRADE_1G12)/signoff/port_slice.early > $(GRADE_1G12)/early-slice.out 2>&1; \
+	tail -1 $(GRADE_1G12)/early-slice.out; tail -1 $(GRADE_1G12)/early-slice.out | grep -q 'SIGNOFF PARTIAL'
+	@signoff run signoff/artery_xbar_1g12.toml --early $(GRADE_1G12)/build/flow/artery_xbar/synth/artery_xbar.v \
+	  --out $(GRADE_1G12)/signoff/artery_xbar.early > $(GRADE_1G12)/early-top.out 2>&1; \
+	tail -1 $(GRADE_1G12)/early-top.out; tail -1 $(GRADE_1G12)/early-top.out | grep -q 'SIGNOFF PARTIAL'
