@@ -612,7 +612,9 @@ set for 893 ps and every exception and its reason unchanged. They are not
 kept as files of their own: ``make grade-1g12-src`` copies the source tree
 into ``build/1g12/src`` and sets the period there (``scripts/grade_tree.py``),
 and the copy's make builds the grade in ``build/1g12/build``
-(``make grade-1g12-layout``).
+(``make grade-1g12-layout``). Its sign-off configurations,
+``signoff/*_1g12.toml``, read the copy and that build, and
+``make grade-1g12-early`` runs sign-off's early checks on them.
 
 The grade is not signed off. The first layouts at 893 ps, with the
 release's implementation and the partition's budgets of 943 ps, miss on the

@@ -187,3 +187,19 @@ grew by 2,063 cells over g1. The next steps are the bridge's compare as a
 tree, slice 5's and slice 1's ``lo`` loops through the link input ports' ready
 logic, and what global routing costs, each judged at placement or global route
 before routing again.
+
+Sign-off configurations and early checks
+----------------------------------------
+
+The grade's configurations ``signoff/port_slice_1g12.toml``,
+``signoff/artery_xbar_1g12.toml`` and ``signoff/artery_xbar_1g12_eco.toml``
+are the release's with the grade's locked limits, the grade's design
+descriptions (``designs/*_1g12.json``, clock of 0.893 ns), the grade's copy and
+build for every file, and the partition's link budgets of g2; ``signoff
+validate`` reads all five files of the grade. ``make grade-1g12-early`` runs
+sign-off's early checks on g2: the placed partition ``SIGNOFF PARTIAL
+port_slice_1g12 (not signed off): 5 passed`` (lock, placement, exceptions,
+constrained, sdc), and the synthesized top with the partition's views
+``SIGNOFF PARTIAL artery_xbar_1g12 (not signed off): 4 passed`` (lock,
+constrained, exceptions, sdc). No whole sign-off run of the grade has been
+made.
