@@ -201,5 +201,22 @@ sign-off's early checks on g2: the placed partition ``SIGNOFF PARTIAL
 port_slice_1g12 (not signed off): 5 passed`` (lock, placement, exceptions,
 constrained, sdc), and the synthesized top with the partition's views
 ``SIGNOFF PARTIAL artery_xbar_1g12 (not signed off): 4 passed`` (lock,
-constrained, exceptions, sdc). No whole sign-off run of the grade has been
-made.
+constrained, exceptions, sdc).
+
+The partition of g2 then went through a whole sign-off run with the grade's
+configuration (``signoff run signoff/port_slice_1g12.toml -j 6 --record``,
+17 min; ``runs/excerpts/port_slice_1g12_g2.txt``)::
+
+  PASS  slack        36 of 36 items passed, 248 s
+  PASS  clocks       10 of 10 items passed, 918 s
+  PASS  mutants      2 of 2 items passed, 1002 s
+  figures: ... cell_area_um2=6490.4 ... power_mw=12.115 period_ns=0.893 setup_slack_ns=0.018137 hold_slack_ns=0.008975
+  SIGNOFF PASS port_slice_1g12: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Against the release's partition (s19): setup +18.1 ps (+20.4), hold +9.0 ps
+(+9.0), cell area 6,490 um2 (6,399), power 12.12 mW (11.63) on the workload
+at TT, static drop 0.147% on VDD and 0.135% on VSS (0.144% and 0.129%), SLVT
+9.0% of cells (7.7%) in the flow's count; mutants 30 of 30 and 20 of 20,
+coverage as before. The bench ran at the grade's clock (the workload's clock
+reads 0.894 ns, within sign-off's 1%). The top and the revision have no
+whole sign-off run at 893 ps.

@@ -631,3 +631,14 @@ keep it.
      - 46,220
      - not kept
      - :doc:`grade_1g12_first_look`
+   * - g2
+     - port_slice, 893 ps grade
+     - sign-off, whole: SIGNOFF PASS (signoff/port_slice_1g12.toml)
+     - +18.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,188
+     - 6,490
+     - :doc:`grade_1g12_first_look`

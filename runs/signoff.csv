@@ -44,3 +44,17 @@ port_slice,setup_slack_ns,0.020355
 port_slice,synth_cells,28240
 port_slice,timed_endpoints,40424
 port_slice,wire_length_um,240731
+port_slice_1g12,bench_burst_cycles,8
+port_slice_1g12,bench_latency_cycles,10
+port_slice_1g12,cell_area_um2,6490.43
+port_slice_1g12,core_area_um2,10076.5
+port_slice_1g12,die_area_um2,10542.4
+port_slice_1g12,excepted_endpoints,20
+port_slice_1g12,exceptions,6
+port_slice_1g12,hold_slack_ns,0.008975
+port_slice_1g12,period_ns,0.893
+port_slice_1g12,power_mw,12.1154
+port_slice_1g12,setup_slack_ns,0.018137
+port_slice_1g12,synth_cells,28385
+port_slice_1g12,timed_endpoints,40424
+port_slice_1g12,wire_length_um,241938
