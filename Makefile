@@ -15,6 +15,7 @@ include scripts/xcheck_case.mk
 include scripts/check_targets.mk
 include scripts/allocator_loop.mk
 include scripts/link_loops.mk
+include scripts/region_lookup.mk
 include eco/eco.mk
 include flow/eco_layout.mk
 include flow/handoff.mk
@@ -22,7 +23,7 @@ include flow/grade.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: help ci signoff early-slice early-top
+.PHONY: help ci signoff signoff-1g12 early-slice early-top
 
 help:
 	@echo "ci            the checks that run on every landing (README)"
@@ -39,7 +40,10 @@ help:
 	@echo "allocator-loop  the allocator loop's setup slack from the trial netlist to the revision, after signoff"
 	@echo "signoff       both levels to GDS, sign-off of each, and the project's own checks"
 	@echo "handoff       GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
+	@echo "signoff-1g12  the same for the 1.12 GHz grade (893 ps), in build/1g12"
 	@echo "grade-1g12-layout  both levels to GDS at the 1.12 GHz grade's 893 ps, in build/1g12"
+	@echo "grade-1g12-handoff  the grade's hand-off views of both revisions in build/1g12/build/handoff"
+	@echo "region-lookup-equiv  the bridge's region lookup against its release 1.0.1 form; -case its bad copy"
 	@echo "link-loops    the link's handshake loops at the routed top, slice by slice; grade-1g12-link-loops at 893 ps"
 
 ci:
@@ -47,6 +51,10 @@ ci:
 
 signoff:
 	scripts/signoff_steps.sh
+
+# the same steps for the 1.12 GHz grade, on its copy of the tree (flow/grade.mk)
+signoff-1g12:
+	SIGNOFF_GRADE=1g12 scripts/signoff_steps.sh
 
 early-slice: $(SLICE_DEF)
 	signoff run signoff/port_slice.toml --early $(SLICE_DEF) --out $(SIGNOFF_OUT)/port_slice.early \

@@ -9,7 +9,7 @@ source scripts/steps.sh
 
 # the function checks need no layout, so they run beside the flow: the top's, and the urgent-port
 # revision's on its patched copy of the tree
-steps=${CI_STEPS:-function_top function_eco function_slice place_slice equiv_slice early_slice early_top floorplan scan_shift xcheck}
+steps=${CI_STEPS:-function_top function_eco function_slice place_slice equiv_slice early_slice early_top floorplan scan_shift xcheck region_lookup}
 background_names=()
 background_pids=()
 background_starts=()
@@ -52,6 +52,8 @@ for step_name in $steps; do
       step "$step_name" make scan-shift-slice scan-shift-case ;;
     xcheck)
       step "$step_name" make xcheck xcheck-case ;;
+    region_lookup)
+      step "$step_name" make region-lookup-equiv region-lookup-equiv-case ;;
     *)
       echo "unknown step $step_name"
       failed=$((failed + 1)) ;;

@@ -31,6 +31,14 @@ module region_table (
   wire [3*REGIONS-1:0]  target_flat;
   wire [REGIONS-1:0]    hit;
 
+  // the lookup's trees: bits of the page, and regions rounded up to a power of two
+  localparam PAGE_BITS = 28;
+  localparam PAGE_LEAVES = 1 << $clog2(PAGE_BITS);
+  localparam REGION_LEAVES = 1 << $clog2(REGIONS);
+
+  wire [2*REGION_LEAVES-2:0] hit_node;
+  wire [3*(2*REGION_LEAVES-1)-1:0] target_node;
+
   genvar r;
   generate
     for (r = 0; r < REGIONS; r = r + 1) begin : g_region
@@ -83,24 +91,68 @@ module region_table (
       assign limit_flat[28*r +: 28] = limit;
       assign enable_flat[r] = enable;
       assign target_flat[3*r +: 3] = target;
-      assign hit[r] = enable & (lookup_page >= base) & (lookup_page <= limit);
+
+      // Both bounds are compared by a tree of PAGE_LEVELS levels rather than a chain from the
+      // lowest bit. Node n of each tree covers the bits of its children 2n+1 (lower) and 2n+2
+      // (higher): the page is above the bound there when the higher half is above, or equal and
+      // the lower half above. Leaves PAGE_LEAVES-1 and on are the bits, padded with equal bits.
+      wire [2*PAGE_LEAVES-2:0] base_above;
+      wire [2*PAGE_LEAVES-2:0] base_equal;
+      wire [2*PAGE_LEAVES-2:0] limit_above;
+      wire [2*PAGE_LEAVES-2:0] limit_equal;
+
+      genvar b;
+      for (b = 0; b < PAGE_LEAVES; b = b + 1) begin : g_bit
+        if (b < PAGE_BITS) begin : g_used
+          assign base_above[PAGE_LEAVES-1+b] = lookup_page[b] & ~base[b];
+          assign base_equal[PAGE_LEAVES-1+b] = ~(lookup_page[b] ^ base[b]);
+          assign limit_above[PAGE_LEAVES-1+b] = lookup_page[b] & ~limit[b];
+          assign limit_equal[PAGE_LEAVES-1+b] = ~(lookup_page[b] ^ limit[b]);
+        end else begin : g_pad
+          assign base_above[PAGE_LEAVES-1+b] = 1'b0;
+          assign base_equal[PAGE_LEAVES-1+b] = 1'b1;
+          assign limit_above[PAGE_LEAVES-1+b] = 1'b0;
+          assign limit_equal[PAGE_LEAVES-1+b] = 1'b1;
+        end
+      end
+
+      genvar n;
+      for (n = 0; n < PAGE_LEAVES - 1; n = n + 1) begin : g_node
+        assign base_above[n] = base_above[2*n+2] | (base_equal[2*n+2] & base_above[2*n+1]);
+        assign base_equal[n] = base_equal[2*n+2] & base_equal[2*n+1];
+        assign limit_above[n] = limit_above[2*n+2] | (limit_equal[2*n+2] & limit_above[2*n+1]);
+        assign limit_equal[n] = limit_equal[2*n+2] & limit_equal[2*n+1];
+      end
+
+      // lookup_page >= base and lookup_page <= limit
+      wire at_or_above_base = base_above[0] | base_equal[0];
+      wire at_or_below_limit = ~limit_above[0];
+
+      assign hit[r] = enable & at_or_above_base & at_or_below_limit;
+      assign hit_node[REGION_LEAVES-1+r] = hit[r];
+      assign target_node[3*(REGION_LEAVES-1+r) +: 3] = hit[r] ? target : 3'd0;
+    end
+
+    for (r = REGIONS; r < REGION_LEAVES; r = r + 1) begin : g_region_pad
+      assign hit_node[REGION_LEAVES-1+r] = 1'b0;
+      assign target_node[3*(REGION_LEAVES-1+r) +: 3] = 3'd0;
+    end
+
+    // Lowest-numbered hit wins, by a tree as well: node n takes the target of its lower child
+    // 2n+1 when that one hits, else that of its higher child 2n+2. A leaf without a hit carries
+    // target 0, so the root's target is 0 when no region hits.
+    for (r = 0; r < REGION_LEAVES - 1; r = r + 1) begin : g_select
+      assign hit_node[r] = hit_node[2*r+1] | hit_node[2*r+2];
+      assign target_node[3*r +: 3] = hit_node[2*r+1] ? target_node[3*(2*r+1) +: 3] : target_node[3*(2*r+2) +: 3];
     end
   endgenerate
 
-  // lowest-numbered hit wins
-  integer k;
-  integer m;
-
   always @* begin
-    lookup_hit = 1'b0;
-    lookup_target = 3'd0;
-    for (k = REGIONS - 1; k >= 0; k = k - 1) begin
-      if (hit[k]) begin
-        lookup_hit = 1'b1;
-        lookup_target = target_flat[3*k +: 3];
-      end
-    end
+    lookup_hit = hit_node[0];
+    lookup_target = target_node[2:0];
   end
+
+  integer m;
 
   // register read for the configuration port
   always @* begin
