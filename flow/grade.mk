@@ -8,7 +8,7 @@ GRADE_1G12_PS := 893
 GRADE_TREE := rtl tb model tools flow constraints scripts designs signoff Makefile eco tests
 GRADE_1G12_MAKE = $(MAKE) --no-print-directory -C $(GRADE_1G12_SRC) BUILD=$(GRADE_1G12)/build
 
-.PHONY: grade-1g12-src grade-1g12-layout grade-1g12-link-loops
+.PHONY: grade-1g12-src grade-1g12-layout grade-1g12-link-loops grade-1g12-handoff
 
 grade-1g12-src: $(GRADE_1G12_SRC)/graded
 
@@ -29,6 +29,10 @@ $(GRADE_1G12_SRC)/graded: $(GRADE_1G12)/keys/src scripts/grade_tree.py
 grade-1g12-layout: grade-1g12-src
 	@$(GRADE_1G12_MAKE) gds
 	@$(GRADE_1G12_MAKE) top-gds abstract
+
+# the grade's hand-off views of both revisions, in build/1g12/build/handoff
+grade-1g12-handoff: grade-1g12-src
+	@$(GRADE_1G12_MAKE) handoff handoff-urgent
 
 # the link's handshake loops of the grade's routed top
 grade-1g12-link-loops: grade-1g12-src

@@ -7,7 +7,8 @@ ECO_SPEF = $(ECO_TOP)/artery_xbar.spef
 
 .PHONY: handoff handoff-urgent
 
-# one extraction of each routed level, since the kit has one set of rules for every corner
+# one extraction of each routed level, since the kit has one set of rules for every corner; the
+# hand-off names it once for each corner, for tools that load one file a corner
 $(SLICE_SPEF): $(SLICE_FINAL_ODB) flow/common/spef.tcl
 	@echo "parasitics: port_slice"
 	@$(SLICE_ENV) FLOW_LOAD=$(ROOT)/flow/common/load.tcl FLOW_IN=$(SLICE_FINAL_ODB) FLOW_OUT=$@.partial \
@@ -33,15 +34,15 @@ HANDOFF_FILES := \
 	$(foreach corner,$(ABSTRACT_CORNERS),lib/port_slice_$(corner).lib:$(ABSTRACT)/port_slice_$(corner).lib) \
 	netlist/port_slice.v:$(SLICE_FINAL_NETLIST) \
 	netlist/artery_xbar.v:$(TOP_FINAL_NETLIST) \
-	spef/port_slice.spef:$(SLICE_SPEF) \
-	spef/artery_xbar.spef:$(TOP_SPEF) \
+	$(foreach corner,$(ABSTRACT_CORNERS),spef/port_slice_$(corner).spef:$(SLICE_SPEF)) \
+	$(foreach corner,$(ABSTRACT_CORNERS),spef/artery_xbar_$(corner).spef:$(TOP_SPEF)) \
 	$(foreach level,port_slice artery_xbar,$(foreach mode,func shift,sdc/$(level)_$(mode).sdc:constraints/$(level)/$(mode).sdc))
 
 # the urgent-port revision's top, beside the base's partition views
 HANDOFF_URGENT_FILES := \
 	gds/artery_xbar.gds:$(ECO_GDS) \
 	netlist/artery_xbar.v:$(ECO_FINAL_NETLIST) \
-	spef/artery_xbar.spef:$(ECO_SPEF) \
+	$(foreach corner,$(ABSTRACT_CORNERS),spef/artery_xbar_$(corner).spef:$(ECO_SPEF)) \
 	sdc/artery_xbar_func.sdc:$(ECO_SRC)/constraints/artery_xbar/func.sdc \
 	sdc/artery_xbar_shift.sdc:constraints/artery_xbar/shift.sdc
 

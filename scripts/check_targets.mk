@@ -4,6 +4,8 @@ TARGETS := $(BUILD)/targets
 TARGETS_SLICE_RUN ?= $(BUILD)/signoff/port_slice
 TARGETS_TOP_RUN ?= $(BUILD)/signoff/artery_xbar
 TARGETS_FLOORPLAN_LOG ?= $(BUILD)/port_slice/logs/floorplan.log
+TARGETS_SLICE_LIMITS ?= signoff/port_slice.limits.toml
+TARGETS_TOP_LIMITS ?= signoff/artery_xbar.limits.toml
 TARGETS_CASE := tests/cases/check_targets
 
 .PHONY: check-targets check-targets-case
@@ -11,7 +13,7 @@ TARGETS_CASE := tests/cases/check_targets
 check-targets:
 	@mkdir -p $(TARGETS)
 	scripts/check_targets --slice $(TARGETS_SLICE_RUN) --top $(TARGETS_TOP_RUN) --floorplan-log $(TARGETS_FLOORPLAN_LOG) \
-		| tee $(TARGETS)/check_targets.log; exit $${PIPESTATUS[0]}
+		--slice-limits $(TARGETS_SLICE_LIMITS) --top-limits $(TARGETS_TOP_LIMITS) | tee $(TARGETS)/check_targets.log; exit $${PIPESTATUS[0]}
 
 # the check must reject the hand-made runs on every target, and end with 1 rather than 2
 check-targets-case:

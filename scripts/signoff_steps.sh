@@ -7,7 +7,25 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/signoff_steps
+# SIGNOFF_GRADE=1g12 runs the same steps for the 1.12 GHz grade (make signoff-1g12): its copy of
+# the tree, built by the copy's own make in build/1g12/build, and its sign-off configurations
+# signoff/*_1g12.toml. Empty, the release at 943 ps.
+grade=${SIGNOFF_GRADE:-}
+case $grade in
+  '')
+    mk=(make)
+    build=build
+    config=""
+    out=build/signoff_steps ;;
+  1g12)
+    mk=(make --no-print-directory -C build/1g12/src BUILD="$PWD/build/1g12/build")
+    build=$PWD/build/1g12/build
+    config=_1g12
+    out=build/1g12/signoff_steps ;;
+  *)
+    echo "SIGNOFF_GRADE is empty or 1g12, not ${grade}"
+    exit 2 ;;
+esac
 mkdir -p "$out"
 rm -f "$out"/*.status
 source scripts/steps.sh
@@ -24,63 +42,69 @@ case ${SIGNOFF_RELEASE:-0} in
   *) echo "SIGNOFF_RELEASE is 0 or 1, not ${SIGNOFF_RELEASE}"; exit 2 ;;
 esac
 
-ECO_SIGNOFF=build/signoff/artery_xbar_eco
+ECO_SIGNOFF=$build/signoff/artery_xbar_eco
 
 run_step() {
   local step_name=$1
   case $step_name in
+    grade_src)
+      # the grade's copy of the tree, with its period and budgets (scripts/grade_tree.py)
+      step "$step_name" make grade-${grade}-src ;;
     slice_layout)
-      step "$step_name" make gds ;;
+      step "$step_name" "${mk[@]}" gds ;;
     slice_signoff)
-      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/port_slice.toml -j "$slice_jobs" "${release[@]}" \
-        --out build/signoff/port_slice ;;
+      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/port_slice$config.toml -j "$slice_jobs" "${release[@]}" \
+        --out "$build/signoff/port_slice" ;;
     top_layout)
-      step "$step_name" make top-gds abstract ;;
+      step "$step_name" "${mk[@]}" top-gds abstract ;;
     eco_layout)
       # the urgent-port revision: the scripted change of the routed top, its GDS and its proof
-      step "$step_name" make eco-gds eco-equiv-layout ;;
+      step "$step_name" "${mk[@]}" eco-gds eco-equiv-layout ;;
     top_signoff)
-      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar.toml -j "$top_jobs" "${release[@]}" \
-        --out build/signoff/artery_xbar ;;
+      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar$config.toml -j "$top_jobs" "${release[@]}" \
+        --out "$build/signoff/artery_xbar" ;;
     eco_signoff)
-      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar_eco.toml -j "$top_jobs" "${release[@]}" \
+      step "$step_name" signoff_verdict "$out/$step_name" PASS signoff/artery_xbar${config}_eco.toml -j "$top_jobs" "${release[@]}" \
         --out "$ECO_SIGNOFF" ;;
     flat_timing)
-      step "$step_name" make flat-timing ;;
+      step "$step_name" "${mk[@]}" flat-timing ;;
     eco_flat_timing)
       # the revision spends the allocator's reserve, so none is asked of it
-      step "$step_name" make flat-timing FLAT=build/eco_flat FLAT_CONSTRAINTS=build/eco/src/constraints/artery_xbar \
+      step "$step_name" "${mk[@]}" flat-timing FLAT="$build/eco_flat" FLAT_CONSTRAINTS="$build/eco/src/constraints/artery_xbar" \
         FLAT_ALLOCATOR_RESERVE=0 \
         FLAT_TOP_NETLIST=$ECO_SIGNOFF/layout/final.v FLAT_TOP_SPEF_SS=$ECO_SIGNOFF/parasitics/SS.spef \
         FLAT_TOP_SPEF_FF=$ECO_SIGNOFF/parasitics/FF.spef ;;
     targets)
-      step "$step_name" make check-targets ;;
+      step "$step_name" "${mk[@]}" check-targets \
+        TARGETS_SLICE_LIMITS=signoff/port_slice$config.limits.toml TARGETS_TOP_LIMITS=signoff/artery_xbar$config.limits.toml ;;
     eco_targets)
-      step "$step_name" make check-targets TARGETS=build/eco_targets TARGETS_TOP_RUN=$ECO_SIGNOFF ;;
+      step "$step_name" "${mk[@]}" check-targets TARGETS="$build/eco_targets" TARGETS_TOP_RUN=$ECO_SIGNOFF \
+        TARGETS_SLICE_LIMITS=signoff/port_slice$config.limits.toml TARGETS_TOP_LIMITS=signoff/artery_xbar$config.limits.toml ;;
     scan_shift)
       # the chains of the routed netlists, hold buffers included
-      step "$step_name" make scan-shift-slice scan-shift-top \
-        SCAN_SLICE_NETLIST=build/port_slice/port_slice.final.v SCAN_TOP_NETLIST=build/artery_xbar/artery_xbar.final.v ;;
+      step "$step_name" "${mk[@]}" scan-shift-slice scan-shift-top \
+        SCAN_SLICE_NETLIST="$build/port_slice/port_slice.final.v" SCAN_TOP_NETLIST="$build/artery_xbar/artery_xbar.final.v" ;;
     eco_scan_shift)
       # the revision's chains, with its new flops stitched in
-      step "$step_name" make scan-shift-top SCAN_SHIFT=build/eco_scanshift \
-        SCAN_SLICE_NETLIST=build/port_slice/port_slice.final.v SCAN_TOP_NETLIST=build/artery_xbar_eco/artery_xbar.final.v \
-        SCAN_TOP_REPORT=build/artery_xbar_eco/reports/scan_chains.rpt ;;
+      step "$step_name" "${mk[@]}" scan-shift-top SCAN_SHIFT="$build/eco_scanshift" \
+        SCAN_SLICE_NETLIST="$build/port_slice/port_slice.final.v" SCAN_TOP_NETLIST="$build/artery_xbar_eco/artery_xbar.final.v" \
+        SCAN_TOP_REPORT="$build/artery_xbar_eco/reports/scan_chains.rpt" ;;
     xcheck)
-      step "$step_name" make xcheck ;;
+      step "$step_name" "${mk[@]}" xcheck ;;
     eco_xcheck)
-      step "$step_name" make eco-xcheck ;;
+      step "$step_name" "${mk[@]}" eco-xcheck ;;
     eco_mutants)
       # the two-cycle paths from URGENT: the revision's bench against mutants of urgent_settle,
       # the proof, and the cases of both
-      step "$step_name" make eco-urgent-checks ;;
+      step "$step_name" "${mk[@]}" eco-urgent-checks ;;
     allocator_loop)
       # the allocator loop's table from the trial netlist to the revision (runs/allocator_loop.rst)
-      step "$step_name" make allocator-loop ;;
+      step "$step_name" "${mk[@]}" allocator-loop ;;
     own_cases)
-      step "$step_name" make check-floorplan-case scan-shift-case xcheck-case flat-timing-case check-targets-case ;;
+      step "$step_name" "${mk[@]}" check-floorplan-case scan-shift-case xcheck-case flat-timing-case check-targets-case \
+        region-lookup-equiv region-lookup-equiv-case ;;
     handoff)
-      step "$step_name" make handoff handoff-urgent ;;
+      step "$step_name" "${mk[@]}" handoff handoff-urgent ;;
     *)
       echo "unknown step $step_name"
       echo FAIL >"$out/$step_name.status" ;;
@@ -113,6 +137,9 @@ together() {
 if [ -n "${SIGNOFF_STEPS:-}" ]; then
   for name in $SIGNOFF_STEPS; do together "$name"; done
 else
+  if [ -n "$grade" ]; then
+    together grade_src
+  fi
   together slice_layout
   together slice_signoff top_layout+eco_layout
   together top_signoff eco_signoff
