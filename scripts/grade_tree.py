@@ -3,7 +3,7 @@
 
 The grade's constraints are the release's, by mode, with the fabric period changed and every
 exception and its reason kept: the period and the bounds that equal one fabric period, and the
-partition's link budgets derived for the grade. The
+partition's link budgets derived for the grade. The top's flow takes the grade's settings. The
 testbench's period, the mutant script's and the design descriptions' follow. Each edit must find
 exactly the text it replaces, so a change of the release's files that this script does not know
 stops it instead of leaving a 943 ps line in the grade.
@@ -21,6 +21,15 @@ LINK_BUDGETS = {
         ("input", "[get_ports {li_valid li_phase* li_data*}]"): (350, 330),
         ("output", "[get_ports li_ready]"): (400, 380),
     },
+}
+
+
+# the top's flow settings of the grade, release and grade (doc/plan.rst, section Speed grade 1.12 GHz)
+FLOW_SETTINGS = {
+    893: [
+        ("set area_per_period {}\n", "set area_per_period 20\n"),
+        ("set routed_hold_inputs {scan_in\\[* ahb_*}\n", "set routed_hold_inputs {scan_in\\[* ahb_* p*_axi_*}\n"),
+    ],
 }
 
 
@@ -44,6 +53,11 @@ def main():
     for (kind, ports), (release, grade) in budgets.items():
         edits.append(("constraints/port_slice/func.sdc", f"set_{kind}_delay {{*}}$outside -max {release} {ports}",
                       f"set_{kind}_delay {{*}}$outside -max {grade} {ports}", 1))
+    settings = FLOW_SETTINGS.get(period)
+    if settings is None:
+        sys.exit(f"grade_tree: no flow settings for {period} ps")
+    for release, grade in settings:
+        edits.append(("flow/artery_xbar/settings.tcl", release, grade, 1))
     edits += [
         ("constraints/artery_xbar/func.sdc", f"create_clock -name clk -period {RELEASE_PS} ",
          f"create_clock -name clk -period {period} ", 1),

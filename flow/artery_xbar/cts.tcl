@@ -2,6 +2,7 @@ source $::env(FLOW_ROOT)/flow/artery_xbar/load.tcl
 source $::env(FLOW_ROOT)/flow/common/procs.tcl
 source $::env(FLOW_ROOT)/flow/artery_xbar/settings.tcl
 source $::env(FLOW_ROOT)/flow/artery_xbar/procs.tcl
+set_repair_price
 
 suppress_message STA 3793
 set_routing_layers -signal $routing_layers -clock $clock_layers

@@ -433,3 +433,13 @@ proc route_long_nets_high {min_span layers} {
     }
     return [llength $names]
 }
+
+# the price of speed in repair, and whether it may rebuild logic, where the settings say
+proc set_repair_price {} {
+    if {$::area_per_period ne ""} {
+        set_opt_config -area_per_period $::area_per_period
+    }
+    if {$::keep_logic ne ""} {
+        set_opt_config -keep_logic $::keep_logic
+    }
+}

@@ -2,6 +2,7 @@ source $::env(FLOW_ROOT)/flow/artery_xbar/load.tcl
 source $::env(FLOW_ROOT)/flow/common/procs.tcl
 source $::env(FLOW_ROOT)/flow/artery_xbar/settings.tcl
 source $::env(FLOW_ROOT)/flow/artery_xbar/procs.tcl
+set_repair_price
 
 suppress_message STA 3793
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -38,11 +39,11 @@ puts "repair: $resized drivers sized up for slew"
 # short reading of port paths gives them about 25 ps more in hand at FF. The AHB-Lite inputs are
 # repaired here too, as far as their setup allows: release 1.0 (run t32) ended this stage with
 # ahb_hready through one AND4 into the enable of the bridge's address clock gate at -1.8 ps at
-# FF, whose clock arrives 39 ps after the mean, while sign-off read the path as met.
+# FF, whose clock arrives 39 ps after the mean, while sign-off read the path as met. The settings
+# list the inputs that are repaired here (routed_hold_inputs).
 set hold_left_to_signoff {}
 foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {![string match {scan_in\[*} $name] && ![string match {ahb_*} $name]} {
+    if {![matches_any [get_full_name $port] $routed_hold_inputs]} {
         lappend hold_left_to_signoff $port
     }
 }

@@ -42,6 +42,14 @@ set scan_column_width 5.4
 # placement
 set place_density 0.6
 set setup_margin 80
+# Percent of area that repair pays for 1 % of the period (empty: the repair's own price). The
+# release's top closes at the repair's price; the 1.12 GHz grade's top sets it higher
+# (scripts/grade_tree.py), since repair there stopped short of paths within reach on cost alone
+# (RSZ-9933 in runs g1 and g2) while the core had 126% of the cells' area free. At 20 the grade's
+# top met at every stage (run g3).
+set area_per_period {}
+# With 1, repair only sizes and buffers, and rebuilds no logic (empty: the repair's own choice).
+set keep_logic {}
 set routing_layers M2-M7
 
 # clock tree: trunk wires on M5 to M7 above the spine's cell wiring, estimated at M5's resistance
@@ -98,6 +106,11 @@ set route_iterations 64
 set routed_slew_limit 240
 set routed_hold_margin 10
 set routed_setup_margin 25
+# Inputs whose hold this stage repairs; the others' is left to sign-off (repair_routed.tcl). The
+# 1.12 GHz grade adds the AXI4 inputs: its repair gives their port buffers SLVT for setup, and
+# the flow then read p3_m_axi_wready into u_slice3 at -14.7 ps at FF (run g3), where sign-off
+# read +6.7 ps. Repaired here, they keep that difference in hand.
+set routed_hold_inputs {scan_in\[* ahb_*}
 
 # fill: decaps where they fit, plain fillers in the rest, each in the threshold voltage of its
 # neighbours because the implant layers must run on unbroken
