@@ -27,7 +27,9 @@ module class_arbiter (
   wire [8:0] rr_masked = request & pointer_mask;
   wire [8:0] rr_masked_before;
   wire [8:0] rr_request_before;
-  wire [8:0] rr_winner;
+  // Kept as nets of their own through synthesis: the urgent-port revision's change on the routed
+  // top finds the round robin's winner on these nets and puts its choice behind them.
+  (* keep *) wire [8:0] rr_winner;
   wire [8:0] rr_winner_before;
 
   assign rr_masked_before[0] = 1'b0;
