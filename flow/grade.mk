@@ -40,9 +40,22 @@ grade-1g12-link-loops: grade-1g12-src
 
 # sign-off's early checks of the grade's constraints: the placed partition, and the synthesized
 # top against the grade partition's views (signoff/*_1g12.toml)
-.PHONY: grade-1g12-early
+.PHONY: grade-1g12-early grade-1g12-early-placed
 
 grade-1g12-early: grade-1g12-layout
+	@signoff run signoff/port_slice_1g12.toml --early $(GRADE_1G12)/build/port_slice/port_slice.placed.def \
+	  --out $(GRADE_1G12)/signoff/port_slice.early > $(GRADE_1G12)/early-slice.out 2>&1; \
+	tail -1 $(GRADE_1G12)/early-slice.out; tail -1 $(GRADE_1G12)/early-slice.out | grep -q 'SIGNOFF PARTIAL'
+	@signoff run signoff/artery_xbar_1g12.toml --early $(GRADE_1G12)/build/flow/artery_xbar/synth/artery_xbar.v \
+	  --out $(GRADE_1G12)/signoff/artery_xbar.early > $(GRADE_1G12)/early-top.out 2>&1; \
+	tail -1 $(GRADE_1G12)/early-top.out; tail -1 $(GRADE_1G12)/early-top.out | grep -q 'SIGNOFF PARTIAL'
+
+# The same early checks on the grade's placed partition instead of the routed one, as CI runs them:
+# the partition's placed DEF, and the synthesized top against the views of the placed partition.
+grade-1g12-early-placed: grade-1g12-src
+	@$(GRADE_1G12_MAKE) $(GRADE_1G12)/build/port_slice/port_slice.placed.def synth-top
+	@$(GRADE_1G12_MAKE) abstract ABSTRACT_SOURCE=$(GRADE_1G12)/build/port_slice/6_place.odb
+	@mkdir -p $(GRADE_1G12)/signoff
 	@signoff run signoff/port_slice_1g12.toml --early $(GRADE_1G12)/build/port_slice/port_slice.placed.def \
 	  --out $(GRADE_1G12)/signoff/port_slice.early > $(GRADE_1G12)/early-slice.out 2>&1; \
 	tail -1 $(GRADE_1G12)/early-slice.out; tail -1 $(GRADE_1G12)/early-slice.out | grep -q 'SIGNOFF PARTIAL'

@@ -9,7 +9,7 @@ source scripts/steps.sh
 
 # the function checks need no layout, so they run beside the flow: the top's, and the urgent-port
 # revision's on its patched copy of the tree
-steps=${CI_STEPS:-function_top function_eco function_slice place_slice equiv_slice early_slice early_top floorplan scan_shift xcheck region_lookup}
+steps=${CI_STEPS:-function_top function_eco function_slice place_slice equiv_slice early_slice early_top floorplan scan_shift xcheck region_lookup grade_early}
 background_names=()
 background_pids=()
 background_starts=()
@@ -54,6 +54,10 @@ for step_name in $steps; do
       step "$step_name" make xcheck xcheck-case ;;
     region_lookup)
       step "$step_name" make region-lookup-equiv region-lookup-equiv-case ;;
+    grade_early)
+      # the 1.12 GHz grade: its copy of the tree, its placed partition and synthesized top, and
+      # sign-off's lock and early checks of both levels (signoff/*_1g12.toml)
+      step "$step_name" make grade-1g12-early-placed ;;
     *)
       echo "unknown step $step_name"
       failed=$((failed + 1)) ;;
