@@ -32,6 +32,14 @@ FLOW_SETTINGS = {
     ],
 }
 
+# each level's SLVT budget in percent of its cells, release and grade (scripts/check_targets.mk)
+SLVT_BUDGETS = {
+    893: {
+        "TARGETS_SLICE_SLVT_BUDGET": (10, 12),
+        "TARGETS_TOP_SLVT_BUDGET": (16, 20),
+    },
+}
+
 
 def main():
     if len(sys.argv) != 3:
@@ -58,6 +66,12 @@ def main():
         sys.exit(f"grade_tree: no flow settings for {period} ps")
     for release, grade in settings:
         edits.append(("flow/artery_xbar/settings.tcl", release, grade, 1))
+    # each level's SLVT budget of the grade (doc/plan.rst, section Speed grade 1.12 GHz)
+    budgets = SLVT_BUDGETS.get(period)
+    if budgets is None:
+        sys.exit(f"grade_tree: no SLVT budgets for {period} ps")
+    for name, (release, grade) in budgets.items():
+        edits.append(("scripts/check_targets.mk", f"{name} ?= {release}\n", f"{name} ?= {grade}\n", 1))
     edits += [
         ("constraints/artery_xbar/func.sdc", f"create_clock -name clk -period {RELEASE_PS} ",
          f"create_clock -name clk -period {period} ", 1),
