@@ -25,7 +25,7 @@ eco-gds: $(ECO_GDS)
 $(ECO_TOP)/keys/eco: FORCE $(TOP)/keys/repair_routed flow/artery_xbar/eco.tcl $(TOP_SCRIPTS) eco/constraints.patch
 	$(update_key)
 $(ECO_TOP)/11_eco.odb: $(ECO_TOP)/keys/eco | $(TOP)/10_repair_routed.odb $(ECO_SRC)/patched
-	$(call eco_stage,eco,$(TOP)/10_repair_routed.odb,FLOW_GUIDES=$(TOP)/8_global_route.guide)
+	$(call eco_stage,eco,$(TOP)/10_repair_routed.odb,FLOW_GUIDES=$(TOP)/10_repair_routed.guide)
 
 $(ECO_TOP)/keys/final: FORCE $(ECO_TOP)/keys/eco flow/artery_xbar/finish.tcl $(TOP_SCRIPTS)
 	$(update_key)

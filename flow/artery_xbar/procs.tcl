@@ -443,3 +443,86 @@ proc set_repair_price {} {
         set_opt_config -keep_logic $::keep_logic
     }
 }
+
+# The nearest buffer that align_port_registers put on a register's clock path, through the clock
+# tree's buffers and clock gates, or NULL
+proc port_clock_buffer {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set level 0} {$level < 24} {incr level} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return NULL
+        }
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        if {[string match port_clock* [$driver getName]]} {
+            return $driver
+        }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm CLK]
+        }
+        if {$iterm eq "NULL"} {
+            return NULL
+        }
+    }
+    return NULL
+}
+
+# After routing, registers at the ports whose clock comes later than the mean by more than the
+# given offset lose the nearest buffer that align_port_registers put ahead of them, where that
+# brings the group's farthest register, early or late, nearer to the mean. The clock tree's estimate before routing
+# put the bridge's gated branches 60 to 70 ps early (t38, g9: the address registers 51 and 45 ps
+# after the mean at sign-off, against 5% of the period). One pass; writes each group's offsets
+# before and after to the report and returns the number of buffers taken out.
+proc settle_port_registers {ports offset report} {
+    set mean [mean_clock_arrival clk ss]
+    set groups {}
+    set out [open $report w]
+    puts $out [format "mean clock arrival at SS %.1f ps, offset allowed %.1f ps" $mean $offset]
+    foreach inst [port_registers $ports clk] {
+        set pin [$inst getName]/CLK
+        if {[catch {clock_pin_arrival $pin ss} arrival]} {
+            continue
+        }
+        dict lappend groups [port_clock_buffer $inst] [expr {$arrival - $mean}]
+    }
+    set removed 0
+    dict for {buffer offsets} $groups {
+        set late [tcl::mathfunc::max {*}$offsets]
+        set early [tcl::mathfunc::min {*}$offsets]
+        set name [expr {$buffer eq "NULL" ? "(no buffer of its own)" : [$buffer getName]}]
+        set step 0.0
+        if {$buffer ne "NULL"} {
+            set step [expr {[clock_pin_arrival [$buffer getName]/Y ss] - [clock_pin_arrival [$buffer getName]/A ss]}]
+        }
+        set action kept
+        set worst [expr {max($late, -$early)}]
+        set worst_after [expr {max($late - $step, $step - $early)}]
+        if {$buffer ne "NULL" && $late > $offset && $worst_after < $worst} {
+            set input [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $buffer} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            incr removed
+            set action [format "taken out, about %.1f to %.1f ps after" [expr {$early - $step}] [expr {$late - $step}]]
+        }
+        puts $out [format "%-28s %3d registers, %6.1f to %6.1f ps, buffer %5.1f ps, %s" $name [llength $offsets] \
+            $early $late $step $action]
+    }
+    close $out
+    return $removed
+}

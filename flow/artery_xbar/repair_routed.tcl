@@ -28,6 +28,12 @@ route_long_nets_high $long_net_span $long_net_layers
 set resized [upsize_slew_drivers $routed_slew_limit $::env(FLOW_REPORTS)/repair_routed.slew]
 puts "repair: $resized drivers sized up for slew"
 
+# Registers at the AHB-Lite ports must be clocked within 5% of the period of the mean arrival,
+# which the tree's estimate before routing cannot hold for the bridge's gated branches.
+set allowed [expr {$port_register_share * [get_property [get_clocks clk] period] - $port_register_margin}]
+set settled [settle_port_registers $port_register_ports $allowed $::env(FLOW_REPORTS)/repair_routed.port_registers]
+puts "repair: $settled port register clock buffers taken out"
+
 # The port delays count from the mean clock arrival, which this session and sign-off place
 # differently (65 ps apart at SS in run t16), so hold from the ports is left to sign-off. This
 # extraction also reads the clock trunks with up to 7% less capacitance than sign-off's: the same
@@ -52,6 +58,9 @@ repair_timing -hold -hold_margin $routed_hold_margin -few_cells -skip_last_gasp
 repair_timing -setup -setup_margin $routed_setup_margin -few_cells -skip_last_gasp
 detailed_placement
 global_route -end_incremental
+# the guides of this stage's nets, for the urgent-port change: the settled port registers'
+# clock buffers and their nets are gone from the global route's guides
+write_guides [file rootname $::env(FLOW_OUT)].guide
 
 # wires of nets whose pins changed or moved are routed again
 set rerouted [unroute_changed_nets $places]

@@ -75,6 +75,10 @@ set port_register_lead 20
 # The buffer nearest the registers drives a whole leaf's port registers (32 in u_bridge.wdata).
 # A BUFx2 there slewed 81.6 ps at TT in t28, against the 60 ps that clock pins may have.
 set port_register_buffer BUFx4_ASAP7_75t_L
+# After routing, the port registers' clock may come at most this share of the period after the
+# mean, less the margin in ps, or the nearest of those buffers is taken out (repair_routed.tcl)
+set port_register_share 0.05
+set port_register_margin 10
 
 # scan_en must reach the scan flops through a buffer tree: more loads on one net than this mean
 # the tree is missing
