@@ -62,10 +62,13 @@ endef
 FLAT_NO_NETS = $(foreach index,0 1 2 3 4,$(FLAT_SLICE_SPEF_SS)) $(FLAT_CASES)/no_nets.spef \
 	$(foreach index,6 7,$(FLAT_SLICE_SPEF_SS))
 
+# the tight clock's period: far enough below the fabric's that the allocator's reserve fails
+FLAT_CASE_PERIOD ?= 800
+
 flat-timing-case: $(MACRO_VIEWS)
 	@mkdir -p $(FLAT)/case
 	$(call flat_case,missing_spef,FLAT_SLICE_SPEF="$(FLAT_NO_NETS)")
-	$(FLAT_CASES)/tight_clock constraints/artery_xbar/func.sdc $(FLAT)/case/tight_clock.sdc 800
+	$(FLAT_CASES)/tight_clock constraints/artery_xbar/func.sdc $(FLAT)/case/tight_clock.sdc $(FLAT_CASE_PERIOD)
 	$(call flat_case,tight_clock,FLAT_SDC=$(FLAT)/case/tight_clock.sdc)
 	$(FLAT_CASES)/slow_slice constraints/artery_xbar/func.sdc $(FLAT)/case/slow_slice.sdc u_slice2
 	$(call flat_case,slow_slice,FLAT_SDC=$(FLAT)/case/slow_slice.sdc)

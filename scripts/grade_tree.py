@@ -72,6 +72,10 @@ def main():
         sys.exit(f"grade_tree: no SLVT budgets for {period} ps")
     for name, (release, grade) in budgets.items():
         edits.append(("scripts/check_targets.mk", f"{name} ?= {release}\n", f"{name} ?= {grade}\n", 1))
+    # The flat timing check's bad input clocks the top this much faster than the fabric. At 800 ps
+    # the grade's base kept its allocator reserve (+196.3 ps at 893 ps in run g10), so the case
+    # runs 193 ps under the grade's period as it runs 143 ps under the release's.
+    edits.append(("scripts/flat_timing.mk", "FLAT_CASE_PERIOD ?= 800\n", f"FLAT_CASE_PERIOD ?= {period - 193}\n", 1))
     edits += [
         ("constraints/artery_xbar/func.sdc", f"create_clock -name clk -period {RELEASE_PS} ",
          f"create_clock -name clk -period {period} ", 1),
