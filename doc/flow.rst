@@ -246,6 +246,16 @@ ports                           dir    delay ps  origin
 At the 1.12 GHz grade (893 ps) the AXI4, AHB-Lite, APB, scan and
 configuration budgets stay, since the SoC's delays and the top's registered
 broadcast do not scale; the internal share of those paths shrinks by 50 ps.
+For the AXI4 ports the derivation is the release's: the SoC's 425 ps at the
+top's port, and 25 ps for the top's port buffer and the short wire from the
+die edge to the slice pin, which the floorplan puts in line with it, give
+450 ps at the slice pin at either period. The partition keeps
+893 - 28 - 450 = 415 ps for its part of an AXI4 input path (465 ps at 943 ps),
+and its worst AXI4 paths meet that at sign-off (g2, +18.1 ps). At the grade's
+top the port buffer takes 16.2 ps on ``p2_m_axi_wready``; the routed stage's
+hold repair of the AXI4 inputs then adds a buffer of 32.6 ps, which the
+path's slack of +14.6 ps at sign-off timing takes (``runs/grade_1g12_close.rst``,
+g8).
 The link from the crossbar takes 330 ps in (``li_*``) and 380 ps out
 (``li_ready``) instead of 350 and 400: the grade's first top layout used about
 680 ps of that loop's 865 ps on its worst slice, with the partition's real

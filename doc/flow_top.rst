@@ -234,6 +234,29 @@ again only when the content of its inputs changes. ``ABSTRACT_SOURCE`` names
 the slice database that the abstract is written from (the routed slice by
 default), and ``TOP_SLICE_GDS`` the slice GDS of the merge.
 
+Three settings of ``flow/artery_xbar/settings.tcl`` differ between the
+release and the 1.12 GHz grade, which ``scripts/grade_tree.py`` sets in the
+grade's copy (``runs/grade_1g12_close.rst``):
+
+=========================== ============================ =================================
+setting                     release, 943 ps              grade, 893 ps
+=========================== ============================ =================================
+``area_per_period``         unset, the repair's own      20 (% of area for 1% of period)
+                            price (about 1.2)
+``routed_hold_inputs``      ``scan_in``, ``ahb_*``       also ``p*_axi_*``
+``keep_logic``              unset                        unset
+=========================== ============================ =================================
+
+At its own price the repair stopped short of the grade's failing paths on
+cost alone (RSZ-9933, 126% of the cell area free in the top's core); at 20 the
+grade's top met at every stage (g3). The release keeps the repair's price:
+at 20 its repair strung buffer chains on the configuration broadcast and
+missed by 104.6 ps (t36). The grade's repair gives the AXI4 inputs' port
+buffers SLVT, so the routed stage repairs their hold too (g3: the flow read
+-14.7 ps at FF where sign-off read +6.7 ps). With ``keep_logic`` set, the
+repair rebuilds no logic; the grade's top then missed by 5.2 ps (g7), so it
+stays unset in both.
+
 The slice abstract is written from the partition's database (placed now, routed
 later). The LEF blocks M1 to M5 over the whole slice and keeps the pins on their
 layers. Each timing view is written in a session of its own with one corner's
@@ -335,9 +358,19 @@ antenna check finds nothing.
 A stage after detailed routing (``repair_routed.tcl``) extracts the wires and
 mends what they show. Long nets along the spine come out of detailed routing
 with up to 1.6 times the slew that the global routes foretold, so drivers of
-pins over 240 ps are sized up a step at a time. Hold is then repaired with
-10 ps in hand, except on paths from the ports other than the scan inputs, and
-setup with 25 ps in hand.
+pins over 240 ps are sized up a step at a time. The registers at the
+AHB-Lite ports are then measured against the mean clock arrival at SS: where
+a group behind one of the clock tree stage's port buffers comes more than 5%
+of the period less 10 ps after the mean, the nearest of those buffers is taken
+out if that brings the group's farthest register nearer to the mean. The
+tree's estimate before routing puts the bridge's gated address branch 60 to
+70 ps early, and the buffers that it gets there made it 47.6 ps (893 ps) and
+51.3 ps (943 ps) late after routing, over sign-off's 5% (runs t38, e45, g9 in
+``runs/grade_1g12_close.rst``). The stage then writes its own routing guides
+for the urgent-port change. Hold is repaired with
+10 ps in hand, except on paths from the ports other than the inputs of
+``routed_hold_inputs`` (the scan and AHB-Lite inputs, and at 893 ps the AXI4
+inputs), and setup with 25 ps in hand.
 The flow's extraction puts the top's mean clock arrival about 65 ps earlier
 than sign-off's, and the port delays count from it, so the flow reads port
 paths short for hold and long for setup. The scan inputs carry data only in

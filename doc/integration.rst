@@ -26,7 +26,9 @@ file in ``build/handoff``      view                             rests on
 ============================== ================================ =================================================
 ``gds/artery_xbar.gds``        top layout, slices merged in     routed top DEF, the kit's cells, the partition's GDS
 ``netlist/artery_xbar.v``      top netlist after routing        ``port_slice`` instances as cells
-``spef/artery_xbar.spef``      top parasitics                   one extraction of the routed top
+``spef/artery_xbar_ss.spef``   top parasitics at SS             one extraction of the routed top
+``spef/artery_xbar_tt.spef``   top parasitics at TT             the same extraction
+``spef/artery_xbar_ff.spef``   top parasitics at FF             the same extraction
 ``sdc/artery_xbar_func.sdc``   top constraints, ``func``        ``constraints/artery_xbar/func.sdc``
 ``sdc/artery_xbar_shift.sdc``  top constraints, ``shift``       ``constraints/artery_xbar/shift.sdc``
 ``gds/port_slice.gds``         partition layout                 routed partition DEF and the kit's cells
@@ -37,14 +39,17 @@ file in ``build/handoff``      view                             rests on
 ``lib/port_slice_tt.lib``      partition timing at TT           as at SS
 ``lib/port_slice_ff.lib``      partition timing at FF           as at SS
 ``netlist/port_slice.v``       partition netlist after routing  the routed partition
-``spef/port_slice.spef``       partition parasitics             one extraction of the routed partition
+``spef/port_slice_ss.spef``    partition parasitics at SS       one extraction of the routed partition
+``spef/port_slice_tt.spef``    partition parasitics at TT       the same extraction
+``spef/port_slice_ff.spef``    partition parasitics at FF       the same extraction
 ``sdc/port_slice_func.sdc``    partition constraints, ``func``  ``constraints/port_slice/func.sdc``
 ``sdc/port_slice_shift.sdc``   partition constraints, ``shift`` ``constraints/port_slice/shift.sdc``
 ``SHA256SUMS``                 checksums of the files above
 ============================== ================================ =================================================
 
-Each level has one SPEF, because the kit has one set of extraction rules for
-every corner. The register files are the kit's ``fakeregfile_128x64`` and
+Each level has one extraction, because the kit has one set of extraction
+rules for every corner; the hand-off names it once for each corner, for tools
+that load one SPEF a corner, and the three files of a level are the same. The register files are the kit's ``fakeregfile_128x64`` and
 ``fakeregfile_32x46`` macros, 32 in all, four in each partition. They have no
 drawn view, so they stand as empty cells in both GDS files and sign-off treats
 them as black boxes. Their Liberty is typical only, and sign-off derates them
@@ -344,10 +349,48 @@ and ``make handoff-urgent`` then adds the ECO revision's top GDS, netlist,
 SPEF and SDC in ``build/handoff/urgent``.
 
 
+The 1.12 GHz grade
+------------------
+
+The SoC's faster bin takes a second implementation of the same RTL, closed at
+a fabric period of 893 ps (1.12 GHz) with everything else as specified
+(``doc/plan.rst``, section Speed grade 1.12 GHz). Ports, pins, pin order,
+outlines, layers, the power grid and bump plan, the scan chains and the
+register map are those of the 943 ps release, and so are both revisions. The
+views differ: the grade's partition is built for the grade's link budgets and
+the grade's top for its period, so a grade's top must be taken with that
+grade's partition views and never mixed with the other grade's.
+
+``make grade-1g12-handoff`` (and ``make signoff-1g12``, which ends with it)
+collects the grade's views in ``build/1g12/build/handoff``, with the same file
+names as the release's table above, and the urgent-port revision's in
+``build/1g12/build/handoff/urgent``. Chip integration selects the grade by the
+folder: ``build/handoff`` for 943 ps, ``build/1g12/build/handoff`` for 893 ps.
+The grade's SDC files are the release's with the fabric period and the three
+one-period bounds set to 893 ps and, in the partition's, the link budgets of
+``doc/flow.rst`` (section Budgets); their exceptions and reasons are the
+release's. Each ``SHA256SUMS`` tells the two sets apart, and the Liberty
+library names of the partition (``port_slice_ss`` and so on) are the same in
+both, so a flow must not load both grades' views at once.
+
+
 Open items
 ----------
 
-Nothing is open in ``signoff/pending``. Release 1.0.1 (commit 07f95f0) was
+Nothing is open in ``signoff/pending``. Release 1.1 (the 1.12 GHz grade
+beside the 943 ps build) is not made: the recording runs at commit 03cda37
+passed sign-off at both periods (s21, t39, e46; g10), but neither release run
+from a clean checkout has been made. Mutants that survived sign-off's bench
+while its bars were met: survivor 8 in both tops (``region_table.v:121``,
+which the project's region lookup equivalence rejects, ``make
+region-lookup-equiv-case``), and survivor 94 in the grade's revision
+(``slice_manager_ott.v:153``, ``append_list == list[3:0]`` stuck at 1), which
+no test of the project's own covers yet; the testbench is locked as released.
+The grade's repair of the AXI4 inputs' hold after routing costs those inputs
+about 15 ps of setup and bought no hold in sign-off's terms
+(``runs/grade_1g12_close.rst``).
+
+Release 1.0.1 (commit 07f95f0) was
 built and signed off by one ``make signoff SIGNOFF_RELEASE=1`` from a clean
 checkout: SIGNOFF PASS under the release bars for the partition (s19), the
 base top (t34) and the ECO revision (e44), with flat timing of both revisions,

@@ -507,6 +507,20 @@ change needs a reason from a sign-off report, a review finding or a failing
 test, which its commit names. The urgent-port change below is not an RTL change
 of the base revision: it is a patch that the ECO applies to a copy.
 
+Release 1.1 changes the RTL twice, for the 1.12 GHz grade, and both changes
+are in the 943 ps build as well (``runs/grade_1g12_close.rst``):
+
+* the bridge's region lookup compares each bound by a tree instead of a chain
+  and selects the lowest-numbered hit by a tree: the release run's worst top
+  path (the flow's report, +29.4 ps at 943 ps, -6.1 ps at 893 ps) ran through
+  the chain. The cycle behaviour is unchanged; ``make region-lookup-equiv``
+  proves the table equal to its release 1.0.1 form;
+* the round robin's winner (``rr_winner`` in ``class_arbiter.v``) is kept as
+  nets of its own through synthesis: at 893 ps synthesis folded it into the
+  read-slot and lock logic, and the urgent-port change, which finds the
+  winner on the routed netlist, stopped (runs g2 and g6). The attribute
+  changes no function.
+
 
 ECO revision
 ------------
@@ -616,11 +630,36 @@ and the copy's make builds the grade in ``build/1g12/build``
 ``signoff/*_1g12.toml``, read the copy and that build, and
 ``make grade-1g12-early`` runs sign-off's early checks on them.
 
-The grade is not signed off. The first layouts at 893 ps, with the
-release's implementation and the partition's budgets of 943 ps, miss on the
-link's two handshake loops, by 27.7 ps in the partition (``li_phase`` to
-``li_ready``) and 74.5 ps at the top (``lo_phase`` to ``lo_ready`` of slice
-5), and on the configuration broadcast into one slice by 5.4 ps
-(``runs/grade_1g12_first_look.rst``). The partition's port budgets for the
-link are to be derived again from the top's wires and logic on those loops
-(``doc/flow.rst``, section Budgets).
+What changed in the implementation for the grade, layout by layout
+(``runs/grade_1g12_first_look.rst``, ``runs/grade_1g12_close.rst``):
+
+* the partition's link budgets, derived from the top's use of the link's two
+  handshake loops in the first layout (g1): 330 ps in on ``li_*`` and 380 ps
+  out on ``li_ready``, 20 ps less each than at 943 ps, which leaves the
+  partition 155 ps for its part of the ``li`` loop; the AXI4, AHB-Lite, APB,
+  scan and configuration budgets are the release's, since the SoC's delays do
+  not scale and the top's broadcast is registered (``doc/flow.rst``, section
+  Budgets);
+* two RTL changes, also in the 943 ps build (section RTL freeze): the
+  bridge's region lookup as trees, which took its path from -6.1 to +91.3 ps
+  at the grade's routed top, and the round robin's winner kept through
+  synthesis, without which the urgent-port change found no winner nets at
+  893 ps;
+* three settings of the top's flow (``doc/flow_top.rst``, section Flow): the
+  repair's price of speed at 20% of area for 1% of the period, at which the
+  top met at every stage where at the repair's own price it missed by
+  17.4 ps; the AXI4 inputs' hold repaired after routing; no other change. The
+  partition's flow is the release's;
+* SLVT budgets per level, which the target check holds: 12% of the
+  partition's cells and 20% of the top's (10% and 16% at 943 ps), within the
+  specification's 32%. The repair takes SLVT where a path needs it; no cell is
+  swapped by rule.
+
+The grade's recording run (``make signoff-1g12`` at commit 03cda37, run g10)
+gave SIGNOFF PASS at 893 ps for the partition (setup +18.1 ps, hold +9.0 ps),
+the top (+14.6 ps, +6.5 ps at FF) and the urgent-port revision (+13.6 ps,
++5.9 ps; 288 cells added, none moved); flat timing of both revisions meets
+(setup +5.2 ps, hold +6.0 and +5.5 ps at FF) and the revision uses 78.4 ps of
+the allocator's 80 ps reserve. SLVT is 9.0% of the partition's cells and
+17.3% of the top's, 10.1% of the block's. The grade is not released: release
+1.1 needs a clean release run of each build at the release commit.

@@ -37,6 +37,48 @@ recorded release 1.0.1 (t33, e43 and s18, :doc:`make_signoff_clean`):
   revision, flat sign-off timing                               +50.1       665        -
   the change used 87.2 ps in the flow's extraction and 78.8 ps in flat sign-off timing, against the 80 ps reserve
 
+At the tip after the 1.12 GHz grade's RTL changes (recording run t39, e46 and
+s21, ``runs/grade_1g12_close.rst``), the same table at 943 ps:
+
+::
+
+  stage                                                     slack_ps endpoints under_80
+  trial netlist: synthesis, ideal clocks, no wires            +144.0       665        0
+  base, placement: estimated wires, ideal clocks              +154.8       665        0
+  base, routed: the flow's extraction, propagated clocks      +152.6       665        0
+  base, flat sign-off timing                                  +159.8       665        0
+  revision, the ECO script's report                            +80.9         -        -
+  revision, routed: the flow's extraction                      +80.4       665        0
+  revision, flat sign-off timing                               +98.4       665        -
+  the change used 72.2 ps in the flow's extraction and 61.4 ps in flat sign-off timing, against the 80 ps reserve
+
+The trial netlist gains 65.6 ps. The only RTL change on the loop is the round
+robin's winner kept as nets of its own (``(* keep *)`` on ``rr_winner``), so
+synthesis maps the loop differently; its new worst path was not traced. The
+change uses 17.4 ps less of the reserve than on the 1.0.1 base.
+
+At the 1.12 GHz grade (893 ps, run g10, ``make signoff-1g12``), with the same
+80 ps reserve:
+
+::
+
+  stage                                                     slack_ps endpoints under_80
+  trial netlist: synthesis, ideal clocks, no wires            +132.7       665        0
+  base, placement: estimated wires, ideal clocks              +145.0       665        0
+  base, routed: the flow's extraction, propagated clocks      +187.4       665        0
+  base, flat sign-off timing                                  +196.3       665        0
+  revision, the ECO script's report                           +103.8         -        -
+  revision, routed: the flow's extraction                     +103.6       665        0
+  revision, flat sign-off timing                              +117.9       665        -
+  the change used 83.8 ps in the flow's extraction and 78.4 ps in flat sign-off timing, against the 80 ps reserve
+
+The grade's base keeps the reserve with room: the repair's higher price of
+speed at the grade (``doc/flow_top.rst``) lifted the allocator from +145.0 ps
+at placement to +187.4 ps after routing. At 893 ps the change uses 78.4 ps of
+the reserve in flat timing, 17.0 ps more than at 943 ps on this tip, and
+leaves the revision +117.9 ps on the allocator, so the grade's revision is
+limited by other paths (+5.2 ps flat, not traced here).
+
 The ECO script's report lists the worst paths only, so it gives no count, and
 flat timing of the revision asks no reserve (``FLAT_ALLOCATOR_RESERVE=0``), so
 its count is of endpoints under 0 ps. Release 1.0 (runs t31, e41 and s16) had

@@ -642,3 +642,267 @@ keep it.
      - 37,188
      - 6,490
      - :doc:`grade_1g12_first_look`
+   * - g3
+     - artery_xbar, 893 ps grade
+     - flow to GDS, repair price 20
+     - +35.0 *flow*
+     - 0
+     - -14.7 *flow*
+     - n/a
+     - 0
+     - 44,054
+     - not kept
+     - :doc:`grade_1g12_close`
+   * - g3
+     - artery_xbar, 893 ps grade
+     - sign-off timing only (parasitics, slack, corners)
+     - +30.2
+     - 0
+     - +6.7
+     - n/a
+     - n/a
+     - 44,054
+     - not kept
+     - :doc:`grade_1g12_close`
+   * - g4
+     - artery_xbar, 893 ps grade
+     - flow to GDS, ready logic beside the slices
+     - +3.0 *flow*
+     - 0
+     - +7.8 *flow*
+     - n/a
+     - 0
+     - 52,936
+     - not kept
+     - :doc:`grade_1g12_close`
+   * - g5
+     - artery_xbar, 893 ps grade
+     - flow to GDS, lookup trees, price 20, AXI4 hold, ready logic
+     - +22.8 *flow*
+     - 0
+     - +9.8 *flow*
+     - n/a
+     - 0
+     - 45,401
+     - not kept
+     - :doc:`grade_1g12_close`
+   * - g6
+     - artery_xbar, 893 ps grade
+     - flow to GDS, lookup trees, price 20, AXI4 hold; urgent-port change stopped
+     - +40.4 *flow*
+     - 0
+     - +4.1 *flow*
+     - n/a
+     - 0
+     - 43,941
+     - not kept
+     - :doc:`grade_1g12_close`
+   * - g7
+     - artery_xbar, 893 ps grade
+     - flow to GDS, g6 with keep_logic; change stopped
+     - -5.2 *flow*
+     - -10.6 *flow*
+     - +9.5 *flow*
+     - n/a
+     - 0
+     - 49,663
+     - not kept
+     - :doc:`grade_1g12_close`
+   * - g8
+     - artery_xbar, 893 ps grade
+     - flow to GDS, g6 with the winner kept; change 288 added
+     - +33.0 *flow*
+     - 0
+     - -9.3 *flow*
+     - n/a
+     - 0
+     - 45,329
+     - not kept
+     - :doc:`grade_1g12_close`
+   * - g8
+     - artery_xbar, 893 ps grade
+     - sign-off timing only, base; revision +12.9 and +5.8
+     - +14.6
+     - 0
+     - +6.3
+     - n/a
+     - n/a
+     - 45,329
+     - not kept
+     - :doc:`grade_1g12_close`
+   * - t35
+     - artery_xbar
+     - flow to GDS, lookup trees
+     - +1.2 *flow*
+     - 0
+     - +9.1 *flow*
+     - n/a
+     - 0
+     - 49,250
+     - not kept
+     - :doc:`grade_1g12_close`
+   * - t35
+     - artery_xbar
+     - sign-off timing only
+     - +29.0
+     - 0
+     - +8.3
+     - n/a
+     - n/a
+     - 49,250
+     - not kept
+     - :doc:`grade_1g12_close`
+   * - t36
+     - artery_xbar
+     - flow to GDS, t35 with repair price 20
+     - -104.6 *flow*
+     - -757.9 *flow*
+     - -3.1 *flow*
+     - n/a
+     - 0
+     - 45,150
+     - not kept
+     - :doc:`grade_1g12_close`
+   * - t37
+     - artery_xbar
+     - flow to GDS, lookup trees, winner kept; change 292 added
+     - +17.1 *flow*
+     - 0
+     - +9.4 *flow*
+     - n/a
+     - 0
+     - 50,448
+     - not kept
+     - :doc:`grade_1g12_close`
+   * - t37
+     - artery_xbar
+     - sign-off timing only
+     - +31.0
+     - 0
+     - +4.8
+     - n/a
+     - n/a
+     - 50,448
+     - not kept
+     - :doc:`grade_1g12_close`
+   * - s20
+     - port_slice
+     - recording run of t37: SIGNOFF PASS
+     - +20.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,024
+     - 6,399
+     - :doc:`grade_1g12_close`
+   * - t38
+     - artery_xbar
+     - recording run of t37: sign-off stopped by the kernel (out of memory)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 50,448
+     - not kept
+     - :doc:`grade_1g12_close`
+   * - e45
+     - artery_xbar, urgent-port revision
+     - recording run of t37: SIGNOFF FAIL, clocks (port_skew 51.4 ps)
+     - +28.3
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - +292
+     - 6,896
+     - :doc:`grade_1g12_close`
+   * - g9
+     - port_slice, 893 ps grade
+     - recording run of g8: SIGNOFF PASS
+     - +18.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,188
+     - 6,490
+     - :doc:`grade_1g12_close`
+   * - g9
+     - artery_xbar, 893 ps grade, urgent-port revision
+     - recording run of g8: SIGNOFF FAIL, clocks (port_skew 45.3 ps)
+     - +12.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - +288
+     - 6,591
+     - :doc:`grade_1g12_close`
+   * - s21
+     - port_slice
+     - recording run at 03cda37: SIGNOFF PASS
+     - +20.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,024
+     - 6,399
+     - :doc:`grade_1g12_close`
+   * - t39
+     - artery_xbar
+     - recording run at 03cda37: SIGNOFF PASS
+     - +29.6
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 50,444
+     - 6,856
+     - :doc:`grade_1g12_close`
+   * - e46
+     - artery_xbar, urgent-port revision
+     - recording run at 03cda37: SIGNOFF PASS
+     - +28.5
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - +292
+     - 6,895
+     - :doc:`grade_1g12_close`
+   * - g10
+     - port_slice, 893 ps grade
+     - recording run at 03cda37: SIGNOFF PASS
+     - +18.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,188
+     - 6,490
+     - :doc:`grade_1g12_close`
+   * - g10
+     - artery_xbar, 893 ps grade
+     - recording run at 03cda37: SIGNOFF PASS
+     - +14.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 45,323
+     - 6,552
+     - :doc:`grade_1g12_close`
+   * - g10
+     - artery_xbar, 893 ps grade, urgent-port revision
+     - recording run at 03cda37: SIGNOFF PASS
+     - +13.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - +288
+     - 6,591
+     - :doc:`grade_1g12_close`
