@@ -16,6 +16,7 @@ include scripts/check_targets.mk
 include scripts/allocator_loop.mk
 include scripts/link_loops.mk
 include scripts/region_lookup.mk
+include scripts/manager_ott_lists.mk
 include eco/eco.mk
 include flow/eco_layout.mk
 include flow/handoff.mk
@@ -45,6 +46,7 @@ help:
 	@echo "grade-1g12-handoff  the grade's hand-off views of both revisions in build/1g12/build/handoff"
 	@echo "region-lookup-equiv  the bridge's region lookup against its release 1.0.1 form; -case its bad copy"
 	@echo "link-loops    the link's handshake loops at the routed top, slice by slice; grade-1g12-link-loops at 893 ps"
+	@echo "ott-lists     unit bench of the manager-side table's order lists; ott-lists-case its mutant"
 
 ci:
 	scripts/ci_steps.sh

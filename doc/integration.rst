@@ -383,9 +383,11 @@ passed sign-off at both periods (s21, t39, e46; g10), but neither release run
 from a clean checkout has been made. Mutants that survived sign-off's bench
 while its bars were met: survivor 8 in both tops (``region_table.v:121``,
 which the project's region lookup equivalence rejects, ``make
-region-lookup-equiv-case``), and survivor 94 in the grade's revision
-(``slice_manager_ott.v:153``, ``append_list == list[3:0]`` stuck at 1), which
-no test of the project's own covers yet; the testbench is locked as released.
+region-lookup-equiv-case``), and survivor 94 in the grade's top and
+revision (``slice_manager_ott.v:153``, ``append_list == list[3:0]`` stuck at
+1), which the locked bench caught at 943 ps only; the unit bench of the
+order lists rejects an RTL copy of it (``make ott-lists-case``,
+``runs/manager_ott_lists.rst``). The testbench is locked as released.
 The grade's repair of the AXI4 inputs' hold after routing costs those inputs
 about 15 ps of setup and bought no hold in sign-off's terms
 (``runs/grade_1g12_close.rst``).

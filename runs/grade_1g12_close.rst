@@ -289,9 +289,11 @@ Mutants that survived sign-off's bench (the bars are met):
   compare with its lower half's "above" stuck at 1. The locked bench does not
   reach it; the region lookup's equivalence check rejects it (a second bad
   copy of ``make region-lookup-equiv-case``);
-* survivor 94 in the grade's revision (control), ``slice_manager_ott.v:153``:
-  ``append_list == list[3:0]`` stuck at 1. At 943 ps the bench caught it; no
-  test of the project's own covers it yet.
+* survivor 94 in the grade's top and revision (control),
+  ``slice_manager_ott.v:153``: ``append_list == list[3:0]`` stuck at 1. At
+  943 ps the bench caught it (resets run, t39 and e46). A unit bench of the
+  order lists, added after this run, rejects an RTL copy of it
+  (``runs/manager_ott_lists.rst``).
 
 Against the 943 ps build, the grade's top has 17.3% of its cells in SLVT
 (13.0%), 102.5 mW at TT on the workload (98.2 mW; the grade's clock is 5.6%

@@ -102,7 +102,7 @@ run_step() {
       step "$step_name" "${mk[@]}" allocator-loop ;;
     own_cases)
       step "$step_name" "${mk[@]}" check-floorplan-case scan-shift-case xcheck-case flat-timing-case check-targets-case \
-        region-lookup-equiv region-lookup-equiv-case ;;
+        region-lookup-equiv region-lookup-equiv-case ott-lists ott-lists-case ;;
     handoff)
       step "$step_name" "${mk[@]}" handoff handoff-urgent ;;
     *)
