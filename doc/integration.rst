@@ -377,10 +377,12 @@ both, so a flow must not load both grades' views at once.
 Open items
 ----------
 
-Nothing is open in ``signoff/pending``. Release 1.1 (the 1.12 GHz grade
-beside the 943 ps build) is not made: the recording runs at commit 03cda37
-passed sign-off at both periods (s21, t39, e46; g10), but neither release run
-from a clean checkout has been made. Mutants that survived sign-off's bench
+Nothing is open in ``signoff/pending``. Release 1.1 (commit 765afcb, the
+1.12 GHz grade beside the 943 ps build) was built and signed off from a clean
+clone by one ``make signoff SIGNOFF_RELEASE=1`` (s22, t40, e47; 18 passed, 0
+failed) and one ``make signoff-1g12 SIGNOFF_RELEASE=1`` (g11; 19 passed, 0
+failed), every figure equal to the recording runs' at 03cda37
+(``runs/release_1_1.rst``). Mutants that survived sign-off's bench
 while its bars were met: survivor 8 in both tops (``region_table.v:121``,
 which the project's region lookup equivalence rejects, ``make
 region-lookup-equiv-case``), and survivor 94 in the grade's top and

@@ -661,5 +661,6 @@ the top (+14.6 ps, +6.5 ps at FF) and the urgent-port revision (+13.6 ps,
 +5.9 ps; 288 cells added, none moved); flat timing of both revisions meets
 (setup +5.2 ps, hold +6.0 and +5.5 ps at FF) and the revision uses 78.4 ps of
 the allocator's 80 ps reserve. SLVT is 9.0% of the partition's cells and
-17.3% of the top's, 10.1% of the block's. The grade is not released: release
-1.1 needs a clean release run of each build at the release commit.
+17.3% of the top's, 10.1% of the block's. Release 1.1 (commit 765afcb) gave
+the same figures from a clean clone under the release bars (run g11, beside
+s22, t40 and e47 at 943 ps; ``runs/release_1_1.rst``).

@@ -57,7 +57,7 @@ base of the oldest read from it, and at each allocation that the entry given
 out is not outstanding. ``make ott-lists`` runs it on the RTL; ``make
 ott-lists-case`` runs it on the copy with the patch above, which must fail
 with a MISMATCH line. Both run in CI and in the own-cases step of ``make
-signoff`` and ``make signoff-1g12`` (commit after d151ac9).
+signoff`` and ``make signoff-1g12`` (commit e2a6d96).
 
 Results in the simulator, seed 1, 20,000 cycles (build/manager_ott_lists)::
 

@@ -906,3 +906,69 @@ keep it.
      - +288
      - 6,591
      - :doc:`grade_1g12_close`
+   * - s22
+     - port_slice
+     - release 1.1 at 765afcb: SIGNOFF PASS, release bars
+     - +20.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,024
+     - 6,399
+     - :doc:`release_1_1`
+   * - t40
+     - artery_xbar
+     - release 1.1 at 765afcb: SIGNOFF PASS, release bars
+     - +29.6
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 50,444
+     - 6,856
+     - :doc:`release_1_1`
+   * - e47
+     - artery_xbar, urgent-port revision
+     - release 1.1 at 765afcb: SIGNOFF PASS, release bars
+     - +28.5
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - +292
+     - 6,895
+     - :doc:`release_1_1`
+   * - g11
+     - port_slice, 893 ps grade
+     - release 1.1 at 765afcb: SIGNOFF PASS, release bars
+     - +18.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,188
+     - 6,490
+     - :doc:`release_1_1`
+   * - g11
+     - artery_xbar, 893 ps grade
+     - release 1.1 at 765afcb: SIGNOFF PASS, release bars
+     - +14.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 45,323
+     - 6,552
+     - :doc:`release_1_1`
+   * - g11
+     - artery_xbar, 893 ps grade, urgent-port revision
+     - release 1.1 at 765afcb: SIGNOFF PASS, release bars
+     - +13.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - +288
+     - 6,591
+     - :doc:`release_1_1`
