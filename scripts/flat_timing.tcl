@@ -150,6 +150,103 @@ if {$hold_wns ne "" && $hold_tns ne ""} {
     judge hold [expr {$hold_wns >= 0}] [format "worst slack %.1f ps, total negative slack %.1f ps" $hold_wns $hold_tns]
 }
 
+# worst path of each check, split into launch clock, data and capture clock, so that a change
+# of slack shows whether the clock tree, the logic or the wires moved
+proc pin_line {line} {
+    regexp {^\s*([-0-9.]+)\s+[-0-9.]+ [v^] (\S+) \((.*)\)$} $line -> delay pin kind
+    if {![info exists pin]} {
+        return ""
+    }
+    list $delay $pin $kind
+}
+
+proc split_path {text} {
+    # a path under a delay exception has no clock edges and counts from zero to its limit
+    set path [dict create startpoint "" endpoint "" cells 0.0 wires 0.0 stages 0 input 0.0 other {} \
+        launch_edge 0.0 launch_clock 0.0 capture_clock 0.0]
+    set side launch
+    foreach line [split $text \n] {
+        if {[regexp {^Startpoint: (\S+)} $line -> name]} {
+            dict set path startpoint $name
+        } elseif {[regexp {^Endpoint: (\S+)} $line -> name]} {
+            dict set path endpoint $name
+        } elseif {[regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> time]} {
+            dict set path ${side}_edge $time
+        } elseif {$side eq "capture" && [regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+(max|min)_delay$} $line -> time]} {
+            dict set path capture_edge $time
+        } elseif {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $line -> delay]} {
+            dict set path ${side}_clock $delay
+        } elseif {$side eq "launch" && [regexp {^\s*([-0-9.]+)\s+[-0-9.]+ [v^] input external delay} $line -> delay]} {
+            dict set path input $delay
+        } elseif {$side eq "launch" && [regexp {^\s*([-0-9.]+)\s+data arrival time} $line -> time]} {
+            dict set path arrival $time
+            set side capture
+        } elseif {$side eq "launch" && [set point [pin_line $line]] ne ""} {
+            # input pins take the wire before them, output pins their cell's arc
+            lassign $point delay pin kind
+            set object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+            if {$kind eq "out" || ([llength $object] == 1 && [get_property $object direction] eq "input")} {
+                dict set path wires [expr {[dict get $path wires] + $delay}]
+            } else {
+                dict set path cells [expr {[dict get $path cells] + $delay}]
+                if {$kind ne "in"} {
+                    dict incr path stages
+                }
+            }
+        } elseif {$side eq "capture" && [regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+(clock uncertainty|clock reconvergence pessimism|library \S+ time|output external delay)} $line -> delay what]} {
+            dict lappend path other [string map {"clock " "" "reconvergence " "" "library " "" "external " ""} $what] $delay
+        } elseif {$side eq "capture" && ![dict exists $path required] && [regexp {^\s*([-0-9.]+)\s+data required time} $line -> time]} {
+            dict set path required $time
+        } elseif {[regexp {^\s*([-0-9.]+)\s+slack} $line -> slack]} {
+            dict set path slack $slack
+        }
+    }
+    foreach key {launch_edge launch_clock arrival capture_edge capture_clock required slack} {
+        if {![dict exists $path $key]} {
+            error "no $key in the path from [dict get $path startpoint] to [dict get $path endpoint]"
+        }
+    }
+    dict set path data [expr {[dict get $path arrival] - [dict get $path launch_edge] - [dict get $path launch_clock] \
+        - [dict get $path input]}]
+    return $path
+}
+
+proc worst_path {check delay} {
+    with_output_to_variable text [list report_checks -path_delay $delay -group_path_count 1 -endpoint_path_count 1 \
+        -fields {input_pins} -format full -digits 1]
+    set worst ""
+    foreach block [lrange [split [string map [list "\nStartpoint: " "\x00Startpoint: "] "\n$text"] \x00] 1 end] {
+        if {[catch {split_path $block} path]} {
+            judge "worst $check path" 0 "the report could not be read, $path"
+            return
+        }
+        if {$worst eq "" || [dict get $path slack] < [dict get $worst slack]} {
+            set worst $path
+        }
+    }
+    if {$worst eq ""} {
+        judge "worst $check path" 0 "no $check path was reported"
+        return
+    }
+    dict with worst {
+        set line [format "worst %s path: slack %+.1f ps from %s to %s; launch clock %.1f ps" $check $slack $startpoint \
+            $endpoint $launch_clock]
+        if {$input != 0} {
+            append line [format ", input delay %.1f ps" $input]
+        }
+        append line [format ", data %.1f ps over %d %s (cells %.1f, wires %.1f), capture clock %.1f ps after the %.1f ps edge" \
+            $data $stages [expr {$stages == 1 ? "stage" : "stages"}] $cells $wires $capture_clock [expr {$capture_edge - $launch_edge}]]
+        foreach {what value} $other {
+            append line [format ", %s %+.1f ps" $what $value]
+        }
+    }
+    puts $::report $line
+    puts "flat timing: $line"
+}
+
+worst_path setup max
+worst_path hold min
+
 # allocator reserve for the urgent-port change: the arbiters' grant, lock, pointer and
 # last source registers and the credit counts of every output
 set allocator_slack ""
