@@ -463,6 +463,18 @@ its expected file in ``tests/cases/flat_timing``: ``u_slice5`` read with the
 parasitics of its clock net alone, ``clk`` at 800 ps, and every cell of
 ``u_slice2`` at twice its delay.
 
+Each report also names the worst setup path and the worst hold path over all
+path groups, one line each, and ``summary.txt`` repeats these lines below its
+table. A line gives the slack, the startpoint and endpoint, and the split of
+the path: the launch clock arrival (for a port, the clock arrival that its
+budget counts from, followed by the input delay), the data delay with its
+cell and wire parts and the number of cells, the capture clock arrival after
+its edge, and the uncertainty, pessimism removal and library time. A change
+of slack between two layouts can then be traced to the clock tree, the logic
+or the wires. The target fails if a session's report is missing or has no
+such line, and the case with ``clk`` at 800 ps must show the negative worst
+setup path.
+
 Targets outside sign-off
 ------------------------
 

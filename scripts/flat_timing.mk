@@ -22,7 +22,7 @@ flat-timing flat-timing-case: TOOL_THREADS := 4
 # A failed session is listed in the folder's file 'failed', and the next one still runs.
 define flat_session
 	@mkdir -p $(3)/logs
-	@rm -f $(3)/$(1)_$(2).summary
+	@rm -f $(3)/$(1)_$(2).summary $(3)/$(1)_$(2).rpt
 	@echo "flat timing: $(1) $(2)"
 	@( FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_THREADS=$(TOOL_THREADS) FLAT_VTS="$(PNR_VTS)" FLAT_VIEWS=$(FLOW_VIEWS) \
 		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
@@ -42,6 +42,18 @@ flat-timing: $(MACRO_VIEWS)
 		allocator_ps link_skew_ps verdict > $(FLAT)/summary.txt
 	@for session in $(FLAT_SESSIONS); do \
 		cat $(FLAT)/$$session.summary 2>/dev/null || echo "$$session no result, see $(FLAT)/logs/$$session.log"; \
+	done >> $(FLAT)/summary.txt
+	@echo >> $(FLAT)/summary.txt
+	@for session in $(FLAT_SESSIONS); do \
+		report=$(FLAT)/$$session.rpt; \
+		for check in setup hold; do \
+			if line=$$(grep -m1 "^worst $$check path: " $$report 2>/dev/null); then \
+				echo "$${session/_/ } $$line"; \
+			else \
+				echo "$${session/_/ } worst $$check path: none, $$report is missing or holds no such line"; \
+				echo "$${session/_/ } worst $$check path" >> $(FLAT)/failed; \
+			fi; \
+		done; \
 	done >> $(FLAT)/summary.txt
 	@cat $(FLAT)/summary.txt
 	@if [ -e $(FLAT)/failed ]; then echo "flat timing fails in $$(paste -sd, $(FLAT)/failed)"; exit 1; fi
