@@ -972,3 +972,25 @@ keep it.
      - +288
      - 6,591
      - :doc:`release_1_1`
+   * - t41
+     - artery_xbar
+     - release 1.0.1 rebuilt at 07f95f0: flow to GDS, parasitics, flat timing
+     - +29.2 *flow*
+     - 0
+     - +4.6 *flow*
+     - n/a
+     - 0
+     - 42,809
+     - not kept
+     - :doc:`flat_timing_fall`
+   * - t42
+     - artery_xbar
+     - release 1.1 rebuilt at 765afcb: flow to GDS, parasitics, flat timing
+     - +17.2 *flow*
+     - 0
+     - +9.4 *flow*
+     - n/a
+     - 0
+     - 50,444
+     - not kept
+     - :doc:`flat_timing_fall`
