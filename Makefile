@@ -17,6 +17,8 @@ include scripts/allocator_loop.mk
 include scripts/link_loops.mk
 include scripts/region_lookup.mk
 include scripts/manager_ott_lists.mk
+include scripts/hold_census.mk
+include scripts/hold_correlation.mk
 include eco/eco.mk
 include flow/eco_layout.mk
 include flow/handoff.mk

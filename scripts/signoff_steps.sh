@@ -89,6 +89,12 @@ run_step() {
       step "$step_name" "${mk[@]}" scan-shift-top SCAN_SHIFT="$build/eco_scanshift" \
         SCAN_SLICE_NETLIST="$build/port_slice/port_slice.final.v" SCAN_TOP_NETLIST="$build/artery_xbar_eco/artery_xbar.final.v" \
         SCAN_TOP_REPORT="$build/artery_xbar_eco/reports/scan_chains.rpt" ;;
+    hold_census)
+      # hold buffers of both levels by stage and class, with their power on sign-off's workload
+      step "$step_name" "${mk[@]}" hold-census hold-census-case ;;
+    hold_correlation)
+      # each level's last hold repair read by the flow against sign-off's hold at FF
+      step "$step_name" "${mk[@]}" hold-correlation hold-correlation-case ;;
     xcheck)
       step "$step_name" "${mk[@]}" xcheck ;;
     eco_xcheck)
@@ -143,7 +149,7 @@ else
   together slice_layout
   together slice_signoff top_layout+eco_layout
   together top_signoff eco_signoff
-  for name in flat_timing eco_flat_timing allocator_loop targets eco_targets scan_shift eco_scan_shift xcheck \
+  for name in flat_timing eco_flat_timing allocator_loop targets eco_targets hold_census hold_correlation scan_shift eco_scan_shift xcheck \
       eco_xcheck eco_mutants own_cases handoff; do
     together "$name"
   done
