@@ -28,7 +28,6 @@ LINK_BUDGETS = {
 FLOW_SETTINGS = {
     893: [
         ("set area_per_period {}\n", "set area_per_period 20\n"),
-        ("set routed_hold_inputs {scan_in\\[* ahb_*}\n", "set routed_hold_inputs {scan_in\\[* ahb_* p*_axi_*}\n"),
     ],
 }
 

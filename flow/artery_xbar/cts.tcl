@@ -37,9 +37,30 @@ puts "clock tree: buffers ahead of early port registers: $added"
 report_clock_skew -digits 1 > $::env(FLOW_REPORTS)/cts.skew
 report_clock_latency -digits 1 >> $::env(FLOW_REPORTS)/cts.skew
 
-# slew and load, the scan enable tree included, then setup at the slow corner and hold at both
+# the chains again, in the order of the tree (common procs.tcl), before any hold repair
+lassign [restitch_by_tree [concat $scan_clk_chains [list $scan_pclk_chain]] ff $scan_arrival_window \
+    $::env(FLOW_REPORTS)/scan_chains.rpt] \
+    before after leaves swept length_before length_after
+puts "clock tree: shift paths across clock leaves $before before, $after after, over $leaves leaves; $swept buffers swept"
+set out [open $::env(FLOW_REPORTS)/cts.restitch w]
+puts $out "crossings_before $before"
+puts $out "crossings_after $after"
+puts $out "leaves $leaves"
+puts $out "swept $swept"
+puts $out "length_before_um $length_before"
+puts $out "length_after_um $length_after"
+close $out
+estimate_parasitics -placement
+
+# slew and load, the scan enable tree included, then setup at the slow corner and hold at both,
+# hold with the library's hold cells (common procs.tcl)
 repair_slew_and_load
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+set outputs [hold_left_to_signoff]
+set_false_path -hold -to $outputs
+repair_hold -setup_margin $setup_margin -hold_margin $hold_margin
+unset_path_exceptions -hold -to $outputs
+puts "clock tree: hold cells [hold_cell_counts]"
 puts "clock tree: [join_groups] new cells in the west and centre groups"
 detailed_placement
 check_placement -verbose

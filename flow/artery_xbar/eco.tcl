@@ -188,7 +188,7 @@ proc port_load_net {port} {
     set net [[$::block findBTerm $port] getNet]
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[string match BUF* [$master getName]] && [$iterm isInputSignal]} {
+        if {[regexp {^(BUF|HB)} [$master getName]] && [$iterm isInputSignal]} {
             return [output_of [$iterm getInst]]
         }
     }
@@ -329,7 +329,7 @@ while {[llength $pending] > 0} {
             continue
         }
         set master [[[$iterm getInst] getMaster] getName]
-        if {[regexp {^BUF} $master]} {
+        if {[regexp {^(BUF|HB)} $master]} {
             lappend pending [output_of [$iterm getInst]] $active
         } elseif {[regexp {^INV} $master]} {
             lappend pending [output_of [$iterm getInst]] [expr {!$active}]
@@ -746,7 +746,7 @@ lassign [$settle_flop getLocation] x y
 [[$block findInst eco_urgent_settle_next] findITerm B] connect [nearest_net $reset_n_nets $x $y]
 
 # urgent_settle launches into the turn, so the new flops take the earliest clock leaf within
-# 30 um that no clock gate holds.
+# 30 um that no clock gate holds, beside a scan flop, whose scan enable and chain they share.
 proc clock_arrival {inst} {
     get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
 }
@@ -755,7 +755,8 @@ foreach flop $new_flops {
     lassign [$flop getLocation] x y
     set nearest ""
     foreach candidate [dict values $registers] {
-        if {[distance $candidate $x $y] > 30000 || [catch {ungated_leaf $candidate}]} {
+        if {[distance $candidate $x $y] > 30000 || ![string match SDF* [[$candidate getMaster] getName]]
+            || [catch {ungated_leaf $candidate}]} {
             continue
         }
         if {$nearest eq "" || [clock_arrival $candidate] < [clock_arrival $nearest]} {
@@ -787,7 +788,7 @@ proc scan_successor {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
             return $load
         }
-        if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        if {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
             set found [scan_successor [output_of $load]]
             if {$found ne ""} {
                 return $found

@@ -526,3 +526,18 @@ proc settle_port_registers {ports offset report} {
     close $out
     return $removed
 }
+
+# Output ports whose hold the flow leaves to sign-off. Their budgets count from the mean clock
+# arrival, which sign-off places about 40 ps earlier at FF than this flow does (run t40: the
+# reference register at 396 ps there, 432 ps here with the same parasitics), so the flow reads
+# their hold that much short. Repaired here, the outputs took 6,606 hold buffers in release 1.1,
+# and sign-off still read the closest output 73.5 ps clear.
+proc hold_left_to_signoff {} {
+    set ports {}
+    foreach port [all_outputs] {
+        if {![matches_any [get_full_name $port] $::routed_hold_outputs]} {
+            lappend ports $port
+        }
+    }
+    return $ports
+}

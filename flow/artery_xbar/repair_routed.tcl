@@ -54,7 +54,8 @@ foreach port [all_inputs] {
     }
 }
 set_false_path -hold -from $hold_left_to_signoff
-repair_timing -hold -hold_margin $routed_hold_margin -few_cells -skip_last_gasp
+set_false_path -hold -to [hold_left_to_signoff]
+repair_hold -hold_margin $routed_hold_margin -few_cells -skip_last_gasp
 repair_timing -setup -setup_margin $routed_setup_margin -few_cells -skip_last_gasp
 detailed_placement
 global_route -end_incremental

@@ -38,6 +38,8 @@ set scan_clk_chains {32 33 34 35}
 set scan_pclk_chain 36
 set scan_skip {*_sync.stage1*}
 set scan_column_width 5.4
+# after the clock tree, a chain goes from a leaf to one clocked at most this much later (ps)
+set scan_arrival_window 2
 
 # placement
 set place_density 0.6
@@ -86,6 +88,8 @@ set scan_enable_fanout 100
 
 # hold repair at both corners, with the same reserve as the slice
 set hold_margin 10
+# cells that hold repair may use besides whole-drive buffers (common procs.tcl, repair_hold)
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # global routing
 set routing_adjustment 0.25
@@ -115,6 +119,8 @@ set routed_setup_margin 25
 # the flow then read p3_m_axi_wready into u_slice3 at -14.7 ps at FF (run g3), where sign-off
 # read +6.7 ps. Repaired here, they keep that difference in hand.
 set routed_hold_inputs {scan_in\[* ahb_*}
+# outputs whose hold the flow repairs; the others' is left to sign-off (procs.tcl)
+set routed_hold_outputs {}
 
 # fill: decaps where they fit, plain fillers in the rest, each in the threshold voltage of its
 # neighbours because the implant layers must run on unbroken

@@ -100,6 +100,24 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $::env(FLOW_REPORTS)/cts.skew
 report_clock_latency -digits 1 >> $::env(FLOW_REPORTS)/cts.skew
 
+# the chains again, in the order of the tree (procs.tcl), before any hold repair
+set chain_ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend chain_ports $chain
+}
+lassign [restitch_by_tree $chain_ports ff $scan_arrival_window $::env(FLOW_REPORTS)/scan_chains.rpt] \
+    before after leaves swept length_before length_after
+puts "clock tree: shift paths across clock leaves $before before, $after after, over $leaves leaves; $swept buffers swept"
+set out [open $::env(FLOW_REPORTS)/cts.restitch w]
+puts $out "crossings_before $before"
+puts $out "crossings_after $after"
+puts $out "leaves $leaves"
+puts $out "swept $swept"
+puts $out "length_before_um $length_before"
+puts $out "length_after_um $length_after"
+close $out
+estimate_parasitics -placement
+
 # repair behind the tree: slew and load, then setup at the slow corner and hold at both
 repair_slew_and_load
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin

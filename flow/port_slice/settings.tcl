@@ -29,6 +29,8 @@ set strap_offset 1.08
 # scan
 set scan_chains 4
 set scan_skip {}
+# after the clock tree, a chain goes from a leaf to one clocked at most this much later (ps)
+set scan_arrival_window 0.5
 
 # placement: the ceiling leaves room for the clock tree and hold repair
 set output_buffer BUFx4_ASAP7_75t_R
