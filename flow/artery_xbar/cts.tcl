@@ -38,7 +38,7 @@ report_clock_skew -digits 1 > $::env(FLOW_REPORTS)/cts.skew
 report_clock_latency -digits 1 >> $::env(FLOW_REPORTS)/cts.skew
 
 # the chains again, in the order of the tree (common procs.tcl), before any hold repair
-lassign [restitch_by_tree [concat $scan_clk_chains [list $scan_pclk_chain]] ff $scan_arrival_window \
+lassign [restitch_by_tree [concat $scan_clk_chains [list $scan_pclk_chain]] ff $scan_arrival_window $scan_keep_ends \
     $::env(FLOW_REPORTS)/scan_chains.rpt] \
     before after leaves swept length_before length_after
 puts "clock tree: shift paths across clock leaves $before before, $after after, over $leaves leaves; $swept buffers swept"

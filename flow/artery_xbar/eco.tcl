@@ -983,6 +983,9 @@ foreach corner $corners {
 # Late paths are repaired by threshold alone. A cell on them takes a faster twin in place, whose
 # pins are those of the cell it replaces, so no cell moves and no wire changes. The margin is the
 # base's after routing, and the last-gasp step, which would adjust the clock tree, is left out.
+# The output ports' hold is left to sign-off, as in the base's repairs (procs.tcl).
+set_false_path -hold -to [hold_left_to_signoff]
+set places_before_repair [pin_places]
 set before_repair {}
 foreach inst [$block getInsts] {
     dict set before_repair [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -990,9 +993,14 @@ foreach inst [$block getInsts] {
 repair_timing -setup -setup_margin $routed_setup_margin -sequence vt_swap -skip_last_gasp
 set swapped 0
 set taken_back 0
+set hold_added {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_repair $name]} {
+        if {[string match hold* $name] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lappend hold_added $inst
+            continue
+        }
         error "eco: setup repair added $name"
     }
     lassign [dict get $before_repair $name] master location
@@ -1018,6 +1026,39 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "eco: $swapped cells changed to a faster threshold, $taken_back other changes taken back"
+
+# Where a faster threshold cuts a path's hold under its margin, the repair puts a hold buffer
+# in (the 893 ps grade's revision, one at a scan input). Such buffers are placed among the
+# fixed cells and their nets routed again.
+if {[llength $hold_added]} {
+    foreach inst [$block getInsts] {
+        if {$inst ni $hold_added && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend relocked $inst
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $relocked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    global_route -end_incremental
+    incr rerouted [unroute_changed_nets $places_before_repair]
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
+        -droute_end_iter $route_iterations -output_drc $::env(FLOW_REPORTS)/eco_hold.drc -verbose 1
+    set violations [router_markers $::env(FLOW_REPORTS)/eco_check.drc]
+    set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/eco.antenna]
+    set faults [check_wiring]
+    incr new_cells [llength $hold_added]
+    extract_parasitics
+    write_spef $spef
+    foreach corner $corners {
+        read_spef -corner [string tolower $corner] $spef
+    }
+    puts "eco: [llength $hold_added] hold buffers from the setup repair, placed and routed"
+}
 report_stage eco extracted
 
 # The timer gives nets under case analysis no slew, so the new flops' scan enables are checked
@@ -1044,6 +1085,7 @@ report_checks -path_delay max -to $allocator_ends -group_path_count 10 -endpoint
 
 set out [open $::env(FLOW_REPORTS)/eco.summary w]
 puts $out "added $new_cells"
+puts $out "hold_buffers [llength $hold_added]"
 puts $out "moved $moved"
 puts $out "twinned $resized"
 puts $out "threshold_swapped $swapped"

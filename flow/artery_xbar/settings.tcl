@@ -40,6 +40,8 @@ set scan_skip {*_sync.stage1*}
 set scan_column_width 5.4
 # after the clock tree, a chain goes from a leaf to one clocked at most this much later (ps)
 set scan_arrival_window 2
+# the chains' first and last flops, which are port registers, stay where the stitch stage put them
+set scan_keep_ends 1
 
 # placement
 set place_density 0.6

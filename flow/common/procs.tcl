@@ -468,7 +468,7 @@ proc scan_sweep_buffers {nets} {
 # Restitches each chain named by its ports (scan_in and scan_out index) in the tree's order, and
 # rewrites the chain report in the stitch stage's form. Returns the shift paths that cross leaves
 # before and after, the leaves, the buffers swept and the chains' length before and after.
-proc restitch_by_tree {chain_ports scene window report_file} {
+proc restitch_by_tree {chain_ports scene window keep_ends report_file} {
     set before 0
     set after 0
     set leaves 0
@@ -485,7 +485,15 @@ proc restitch_by_tree {chain_ports scene window report_file} {
         set length_before [expr {$length_before + [scan_chain_length $members]}]
         set head [[[lindex $members 0] findITerm SI] getNet]
         set tail [scan_tail_buffer "scan_out\[$port\]"]
-        lassign [scan_tree_order $members $scene $window] order chain_leaves
+        # The ends of a chain are port registers, which sign-off holds within 5% of the period of
+        # the mean clock arrival. In the tree's order they come from the latest and the earliest
+        # leaf, and the top's last flop of chain 32 was then 49.0 ps early at SS (run t53).
+        if {$keep_ends && [llength $members] > 2} {
+            lassign [scan_tree_order [lrange $members 1 end-1] $scene $window] order chain_leaves
+            set order [concat [lrange $members 0 0] $order [lrange $members end end]]
+        } else {
+            lassign [scan_tree_order $members $scene $window] order chain_leaves
+        }
         incr leaves $chain_leaves
         incr after [scan_leaf_crossings $order]
         set length_after [expr {$length_after + [scan_chain_length $order]}]

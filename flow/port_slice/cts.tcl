@@ -105,7 +105,7 @@ set chain_ports {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend chain_ports $chain
 }
-lassign [restitch_by_tree $chain_ports ff $scan_arrival_window $::env(FLOW_REPORTS)/scan_chains.rpt] \
+lassign [restitch_by_tree $chain_ports ff $scan_arrival_window $scan_keep_ends $::env(FLOW_REPORTS)/scan_chains.rpt] \
     before after leaves swept length_before length_after
 puts "clock tree: shift paths across clock leaves $before before, $after after, over $leaves leaves; $swept buffers swept"
 set out [open $::env(FLOW_REPORTS)/cts.restitch w]

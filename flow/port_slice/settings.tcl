@@ -31,6 +31,9 @@ set scan_chains 4
 set scan_skip {}
 # after the clock tree, a chain goes from a leaf to one clocked at most this much later (ps)
 set scan_arrival_window 0.5
+# the chains' first and last flops stay where the stitch stage put them (1), or take their place
+# in the tree's order (0)
+set scan_keep_ends 0
 
 # placement: the ceiling leaves room for the clock tree and hold repair
 set output_buffer BUFx4_ASAP7_75t_R
