@@ -26,7 +26,8 @@ scan chains         ``flow/port_slice/stitch.tcl``        ``5_stitch.odb``, ``re
 placement           ``flow/port_slice/place.tcl``         ``6_place.odb``, ``port_slice.placed.def``,
                                                           ``port_slice.placed.v``, ``reports/place.*``
 shift mode          ``flow/port_slice/shift_timing.tcl``  ``reports/shift.*``, ``reports/check_setup_shift.rpt``
-clock tree          ``flow/port_slice/cts.tcl``           ``7_cts.odb``, ``reports/cts.*``
+clock tree, chains  ``flow/port_slice/cts.tcl``           ``7_cts.odb``, ``reports/cts.*``,
+                                                          ``reports/scan_chains.rpt`` again
 global routing      ``flow/port_slice/global_route.tcl``  ``8_global_route.odb``, ``8_global_route.guide``,
                                                           ``reports/global_route*``
 detailed routing    ``flow/port_slice/route.tcl``         ``9_route.odb``, ``reports/route*``
@@ -64,6 +65,10 @@ make target               runs
 ``route``                 the partition through detailed routing
 ``final``                 fill, the final database, DEF and netlist
 ``gds``                   the GDS of the routed partition
+``hold-census``           hold buffers of both levels by stage and class,
+                          with area and power (after ``make signoff``)
+``hold-correlation``      each level's hold at FF as the flow read it,
+                          against sign-off's (after ``make signoff``)
 ========================= ====================================================
 
 The stages from the clock tree on append a line to ``build/flow/runs.txt``
@@ -356,7 +361,31 @@ Clock tree
 From the clock tree on, every stage loads the slow and the fast corner. Setup
 is repaired at the slow corner and hold at both, with 10 ps of hold slack kept
 in hand, because hold inside a partition reads a few picoseconds worse in
-flat timing at the top.
+flat timing at the top, and sign-off reads the partition's scan inputs up to
+5.6 ps and its other endpoints up to 3.8 ps short of the flow's global-route
+timing at FF near zero slack (``make hold-correlation``,
+``runs/hold_recovery.rst``). One repair call takes setup and hold together,
+with whole-drive buffers only: split into a setup call and a hold call, or
+given the library's hold cells, the repair cost the AXI4 ready inputs 7 to
+10 ps of sign-off setup (runs s23 to s31).
+
+Once the tree stands, and before any repair, the four chains are put in the
+order of the tree (``restitch_by_tree`` in ``flow/common/procs.tcl``). Each
+chain keeps the flops that the stitch stage gave it and takes them leaf by
+leaf. The next leaf is the nearest one whose mean clock arrival at FF lies
+within 0.5 ps of the latest leaf left (``scan_arrival_window``), and within a
+leaf the chain goes to the nearest flop. A shift path then joins two flops on
+one leaf net, or goes from a leaf clocked later to one clocked earlier, which
+gives the path the skew in hand instead of against it. Shift paths that cross
+leaves fall from 6,984 to 2,246, one fewer than the leaves, and the chains'
+length from flop to flop grows from 20.3 to 30.9 mm. A wider window gives a
+shorter chain and more hold repair: before repair, 87 scan inputs are under
+the 10 ps margin at 0.5 ps, 144 at 2 ps and 1,090 in the stitch stage's order.
+Buffers and inverter pairs that repair put on a flop's output are followed
+along the chain, buffers left driving nothing are removed, and the stage stops
+unless every scan flop is on a whole chain. The chain report
+(``reports/scan_chains.rpt``) is written again, and ``reports/cts.restitch``
+holds the crossings and lengths before and after.
 
 The register files are taken off the clock before the tree is built. Left on,
 the tree builder gives them a branch of their own, which clocks them well

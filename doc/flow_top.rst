@@ -172,8 +172,15 @@ power grid, except the first stages of the two handshake synchronizers. The
 reset synchronizers use flops with an asynchronous reset, which have no scan
 twin and stay out of the chains. After a first placement the ``clk`` flops are
 sorted west to east and cut into four equal runs, and each run is stitched
-up and down columns of 5.4 um. The slices' chains (``scan_in[31:0]``) pass
-through the top unchanged.
+up and down columns of 5.4 um. Once the clock tree stands, each chain keeps
+its flops and takes them again in the order of the tree, as in the partition
+(``doc/flow.rst``, section Clock tree), with a window of 2 ps. Each chain keeps
+its first and last flop, which are port registers: in the tree's order the
+last flop of chain 32 came from the earliest leaf, 49.0 ps before the mean at
+SS, and failed sign-off's port skew check (t53). Shift paths across clock
+leaves fall from 5,154 to 648 and the chains grow from 13.6 to 19.3 mm
+(t54). The slices' chains (``scan_in[31:0]``) pass through the top
+unchanged.
 
 Budgets at the slice boundary
 -----------------------------
@@ -219,8 +226,9 @@ checkpoint          script                content
 =================== ===================== ===============================================
 checkpoint          script                content
 =================== ===================== ===============================================
-7_cts.odb           ``cts.tcl``           clock tree, slice clock alignment, repair of
-                                          slew, setup at SS and hold at SS and FF
+7_cts.odb           ``cts.tcl``           clock tree, slice clock alignment, chains in the
+                                          order of the tree, repair of slew, setup at SS
+                                          and hold at SS and FF
 8_global_route.odb  ``global_route.tcl``  global routes, repair on their parasitics
 9_route.odb         ``route.tcl``         detailed routes, antenna check and repair
 artery_xbar.final.* ``finish.tcl``        fill, router check, DEF, netlist, extraction
@@ -234,7 +242,7 @@ again only when the content of its inputs changes. ``ABSTRACT_SOURCE`` names
 the slice database that the abstract is written from (the routed slice by
 default), and ``TOP_SLICE_GDS`` the slice GDS of the merge.
 
-Three settings of ``flow/artery_xbar/settings.tcl`` differ between the
+One setting of ``flow/artery_xbar/settings.tcl`` differs between the
 release and the 1.12 GHz grade, which ``scripts/grade_tree.py`` sets in the
 grade's copy (``runs/grade_1g12_close.rst``):
 
@@ -243,7 +251,7 @@ setting                     release, 943 ps              grade, 893 ps
 =========================== ============================ =================================
 ``area_per_period``         unset, the repair's own      20 (% of area for 1% of period)
                             price (about 1.2)
-``routed_hold_inputs``      ``scan_in``, ``ahb_*``       also ``p*_axi_*``
+``routed_hold_inputs``      ``scan_in``, ``ahb_*``       the same
 ``keep_logic``              unset                        unset
 =========================== ============================ =================================
 
@@ -251,9 +259,11 @@ At its own price the repair stopped short of the grade's failing paths on
 cost alone (RSZ-9933, 126% of the cell area free in the top's core); at 20 the
 grade's top met at every stage (g3). The release keeps the repair's price:
 at 20 its repair strung buffer chains on the configuration broadcast and
-missed by 104.6 ps (t36). The grade's repair gives the AXI4 inputs' port
-buffers SLVT, so the routed stage repairs their hold too (g3: the flow read
--14.7 ps at FF where sign-off read +6.7 ps). With ``keep_logic`` set, the
+missed by 104.6 ps (t36). Release 1.1 also repaired the grade's AXI4 inputs
+after routing, since the grade's repair gives their port buffers SLVT (g3:
+the flow read -14.7 ps at FF where sign-off read +6.7 ps). Without that
+repair sign-off reads them at +14.3 ps at FF on release 1.2's layout, so it
+was dropped (``runs/hold_recovery.rst``). With ``keep_logic`` set, the
 repair rebuilds no logic; the grade's top then missed by 5.2 ps (g7), so it
 stays unset in both.
 
@@ -334,9 +344,22 @@ trees), setup at SS with the 80 ps reserve, and hold at SS and FF with 10 ps
 in hand. The stage stops if a net of the ``scan_en`` tree drives more than
 100 loads.
 
+Hold repair here and after routing may use the library's hold cells
+(``hold_cells``: ``HB1xp67`` to ``HB4xp67``), which the dont-use list bars
+with every other fractional drive. ``repair_hold`` (``flow/common/procs.tcl``)
+frees them for the hold call alone, and holds every buffer that hold repair
+did not add as it is during the call, because the repair also resizes buffers
+in place and, left free, turned port buffers into ``HB1xp67`` driving 10 fF.
+The output ports' hold is left to sign-off (``routed_hold_outputs`` is empty):
+the port budgets count from the mean clock arrival, which sign-off places about
+40 ps earlier at FF than the flow, so the flow reads the outputs' hold that
+much short. Repaired here, the outputs took 6,606 hold buffers in release 1.1
+(t42), and sign-off still read the closest output 73.5 ps clear.
+
 The scan chains need no stage of their own for hold. In the functional
 constraints ``scan_en`` is 0, but the timer still checks hold at every scan
-flop's SI pin, so the chains are repaired with the rest.
+flop's SI pin, so the chains are repaired with the rest once they are in the
+order of the tree.
 
 Routing
 -------
@@ -369,8 +392,8 @@ tree's estimate before routing puts the bridge's gated address branch 60 to
 ``runs/grade_1g12_close.rst``). The stage then writes its own routing guides
 for the urgent-port change. Hold is repaired with
 10 ps in hand, except on paths from the ports other than the inputs of
-``routed_hold_inputs`` (the scan and AHB-Lite inputs, and at 893 ps the AXI4
-inputs), and setup with 25 ps in hand.
+``routed_hold_inputs`` (the scan and AHB-Lite inputs) and on paths to the
+output ports, and setup with 25 ps in hand.
 The flow's extraction puts the top's mean clock arrival about 65 ps earlier
 than sign-off's, and the port delays count from it, so the flow reads port
 paths short for hold and long for setup. The scan inputs carry data only in

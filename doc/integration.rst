@@ -377,7 +377,20 @@ both, so a flow must not load both grades' views at once.
 Open items
 ----------
 
-Nothing is open in ``signoff/pending``. Release 1.1 (commit 765afcb, the
+Main after release 1.1 holds the hold buffer recovery for release 1.2
+(``runs/hold_recovery.rst``), which is not cut. One item is open in
+``signoff/pending``: on the release 1.2 base (t54) the urgent-port revision
+(e49) misses hold by 5.6 ps at FF on a path that the change adds, from
+``u_config.cfg_wdata[0]`` through the new read multiplexer into
+``u_config.read_data[0]``, because the change repairs setup by threshold alone
+and puts no hold buffer on its own paths; the revision's flat timing misses
+by the same path. The 893 ps grade's top and revision have not been signed
+off on the new scripts. The top's output ports' hold is left to sign-off,
+whose reference register for the port budgets sits about 40 ps earlier at FF
+than the flow's; an SoC that times those outputs against another reference
+must check them again.
+
+Release 1.1 (commit 765afcb, the
 1.12 GHz grade beside the 943 ps build) was built and signed off from a clean
 clone by one ``make signoff SIGNOFF_RELEASE=1`` (s22, t40, e47; 18 passed, 0
 failed) and one ``make signoff-1g12 SIGNOFF_RELEASE=1`` (g11; 19 passed, 0
@@ -390,9 +403,9 @@ revision (``slice_manager_ott.v:153``, ``append_list == list[3:0]`` stuck at
 1), which the locked bench caught at 943 ps only; the unit bench of the
 order lists rejects an RTL copy of it (``make ott-lists-case``,
 ``runs/manager_ott_lists.rst``). The testbench is locked as released.
-The grade's repair of the AXI4 inputs' hold after routing costs those inputs
-about 15 ps of setup and bought no hold in sign-off's terms
-(``runs/grade_1g12_close.rst``).
+In release 1.1 the grade's repair of the AXI4 inputs' hold after routing cost
+those inputs about 15 ps of setup and bought no hold in sign-off's terms
+(``runs/grade_1g12_close.rst``); main no longer makes it.
 
 Release 1.0.1 (commit 07f95f0) was
 built and signed off by one ``make signoff SIGNOFF_RELEASE=1`` from a clean

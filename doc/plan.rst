@@ -446,9 +446,31 @@ Full scan covers every register but the synchronizers' first stages and the
 reset synchronizers. ``scan_in``
 and ``scan_out`` have one bit per chain. Each slice has four ``clk`` chains. The
 top has four ``clk`` chains of its own and one ``pclk`` chain. ASAP7's scan
-flip-flop has only QN, so chains invert. Chains are stitched by placement, and
-no chain ends on a synchronizer's first stage. Clock gates, synchronizers and
+flip-flop has only QN, so chains invert. Chains are stitched by placement and
+put in the order of the clock tree once it is built: each chain keeps its
+flops and takes them leaf by leaf, from the latest clock arrival at the fast
+corner to the earliest, so that a shift path joins two flops on one clock leaf
+or goes from a later leaf to an earlier one. No chain ends on a
+synchronizer's first stage. Clock gates, synchronizers and
 SRAMs stand behind wrappers (``rtl/lib``).
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired from the clock tree on, at the slow and the fast corner, with
+10 ps kept in hand on top of the 8 ps hold uncertainty. Near zero slack,
+sign-off reads hold at FF up to 5.3 ps short of the flow on scan inputs and up
+to 16.9 ps short on functional paths at the top (run t54), so the margin stays
+(``runs/hold_recovery.rst``).
+At the top, hold repair may use the library's hold cells, ``HB1xp67`` to
+``HB4xp67``, which the flow otherwise bars with every fractional drive; they
+are freed for the hold repair call alone and come in only as new cells. The
+partition's hold repair uses whole-drive buffers, because hold cells on its
+input paths cost the partition 7 to 10 ps of sign-off setup and the link loop
+through the top far more. The top leaves the hold of its output ports, and of
+every input but the scan and AHB-Lite inputs, to sign-off: its port budgets
+count from the mean clock arrival, which sign-off places about 40 ps earlier
+at FF than the flow does.
 
 
 Memories
@@ -645,11 +667,13 @@ What changed in the implementation for the grade, layout by layout
   at the grade's routed top, and the round robin's winner kept through
   synthesis, without which the urgent-port change found no winner nets at
   893 ps;
-* three settings of the top's flow (``doc/flow_top.rst``, section Flow): the
+* one setting of the top's flow (``doc/flow_top.rst``, section Flow): the
   repair's price of speed at 20% of area for 1% of the period, at which the
   top met at every stage where at the repair's own price it missed by
-  17.4 ps; the AXI4 inputs' hold repaired after routing; no other change. The
-  partition's flow is the release's;
+  17.4 ps. Release 1.1 also repaired the AXI4 inputs' hold after routing;
+  release 1.2 does not, since sign-off reads their hold at +14.3 ps at FF
+  without it (``runs/hold_recovery.rst``). The partition's flow is the
+  release's;
 * SLVT budgets per level, which the target check holds: 12% of the
   partition's cells and 20% of the top's (10% and 16% at 943 ps), within the
   specification's 32%. The repair takes SLVT where a path needs it; no cell is

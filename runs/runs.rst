@@ -994,3 +994,102 @@ keep it.
      - 50,444
      - not kept
      - :doc:`flat_timing_fall`
+   * - s33
+     - port_slice
+     - flow to GDS at 943 ps, chains in tree order (window 0.5 ps), one repair call; sign-off timing alone
+     - +23.8
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 36,032
+     - not kept
+     - :doc:`hold_recovery`
+   * - s34
+     - port_slice
+     - make signoff at a0371a3: SIGNOFF PASS
+     - +23.8
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 36,032
+     - 6,328.8
+     - :doc:`hold_recovery`
+   * - t45
+     - artery_xbar
+     - hold cells, output hold left to sign-off (with s24); sign-off timing alone
+     - +9.8
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 40,863
+     - not kept
+     - :doc:`hold_recovery`
+   * - t52
+     - artery_xbar
+     - with s33, chain ends in tree order; sign-off timing alone
+     - +28.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 39,904
+     - not kept
+     - :doc:`hold_recovery`
+   * - t53
+     - artery_xbar
+     - make signoff at a0371a3, same layout as t52: SIGNOFF FAIL (port skew 49.0 ps, last flop of chain 32)
+     - +28.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 39,904
+     - 5,981.7
+     - :doc:`hold_recovery`
+   * - t54
+     - artery_xbar
+     - chain ends kept (fd9c732), --record: SIGNOFF PASS
+     - +25.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 39,897
+     - 5,974.6
+     - :doc:`hold_recovery`
+   * - e49
+     - artery_xbar, urgent-port revision
+     - on t54, --record: SIGNOFF FAIL (hold at FF on a new path)
+     - +24.1
+     - 0
+     - -5.6
+     - 0
+     - 0
+     - +291
+     - 6,013.6
+     - :doc:`hold_recovery`
+   * - g12
+     - artery_xbar, 893 ps grade
+     - without the AXI4 inputs' routed hold repair; sign-off timing alone
+     - +25.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 40,373
+     - not kept
+     - :doc:`hold_recovery`
+   * - g13
+     - port_slice, 893 ps grade
+     - make signoff-1g12 at a0371a3 with the revision fix: partition SIGNOFF PASS; tops not run
+     - +13.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 35,700
+     - 6,382.7
+     - :doc:`hold_recovery`
