@@ -518,12 +518,16 @@ SLVT share            SLVT cells over standard cells, without fill,     at most 
                       decap and taps, per level and for the design
 placed cells          top plus eight partitions                         193,000 within 15%
 register files        eight partitions plus the top                     exactly 32
+revision cells        top cells that the urgent-port change adds plus   at most 300
+                      those it moves, from the revision's sign-off run
 static IR drop        partition's worst drop plus the top's, per rail   at most 3% of the
                                                                         supply
 ===================== ================================================= ==================
 
 Each level's drop is also held to its own share in its limits file. The
 utilization is taken only from a floorplan log whose core area equals the
-run's. ``make check-targets-case`` runs the script on the hand-made runs in
+run's. The revision's cells are judged when its run is named
+(``TARGETS_REVISION_RUN``), as ``make signoff`` does for the revision.
+``make check-targets-case`` runs the script on the hand-made runs in
 ``tests/cases/check_targets``, which miss every target, and passes only when
 each expected failure is printed.

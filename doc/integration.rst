@@ -342,7 +342,7 @@ The ECO revision is a script on the routed base top (``make eco-gds``) with its
 RTL change as a patch in ``eco/``. Its sign-off configuration checks against
 the routed base that the ports, pins, pin order, outline and clock tree are
 unchanged, apart from the six new flops (``URGENT`` and ``urgent_settle``) on
-existing clock leaves, and limits the change to 300 cells added and 300 moved.
+existing clock leaves, and allows at most 300 cells added and moved together.
 The new flops join the top's scan chains, so the lengths of chains 32 to 35
 must be taken from the revision that is used. ``make handoff`` collects the base revision's views,
 and ``make handoff-urgent`` then adds the ECO revision's top GDS, netlist,

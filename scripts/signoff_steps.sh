@@ -78,7 +78,7 @@ run_step() {
       step "$step_name" "${mk[@]}" check-targets \
         TARGETS_SLICE_LIMITS=signoff/port_slice$config.limits.toml TARGETS_TOP_LIMITS=signoff/artery_xbar$config.limits.toml ;;
     eco_targets)
-      step "$step_name" "${mk[@]}" check-targets TARGETS="$build/eco_targets" TARGETS_TOP_RUN=$ECO_SIGNOFF \
+      step "$step_name" "${mk[@]}" check-targets TARGETS="$build/eco_targets" TARGETS_TOP_RUN=$ECO_SIGNOFF TARGETS_REVISION_RUN=$ECO_SIGNOFF \
         TARGETS_SLICE_LIMITS=signoff/port_slice$config.limits.toml TARGETS_TOP_LIMITS=signoff/artery_xbar$config.limits.toml ;;
     scan_shift)
       # the chains of the routed netlists, hold buffers included

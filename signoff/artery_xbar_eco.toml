@@ -22,12 +22,10 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_config.urgent*"]
 reason = "the URGENT register's five flops and urgent_settle join existing clock leaves of the tree; the tree's own cells, places and other sinks stay"
 
+# added and moved cells share one budget
 [[goal]]
-figure = "cells_added"
-max = 300
-
-[[goal]]
-figure = "cells_moved"
+figure = "cells_added_or_moved"
+value = "cells_added + cells_moved"
 max = 300
 
 # The SoC feeds the top through bumps about 54 um apart across and 50 um along the M9 straps,
