@@ -236,14 +236,15 @@ While BVALID is low, BID and BRESP hold the values of the port's last B
 transfer, and they read 0 from a fabric reset until the first B after it.
 Likewise, while RVALID is low, RID, RRESP, RLAST and RDATA hold the values of
 the last R transfer. From a fabric reset until the first R after it, RID, RRESP
-and RLAST read 0 and RDATA is undefined. This holds whenever ``rst_n`` is high.
+and RLAST read 0 and RDATA is undefined. This holds from edge 3 after the reset,
+with edges numbered as in Resets.
 
 Ready signals
 ~~~~~~~~~~~~~
 
 BREADY is high on every ``m_axi`` port when the slice is out of reset. RREADY is
-high too, except that it is low in at most one of two cycles while the slice's
-own ``s_axi`` write data are being accepted.
+high too, except that it is low in at most one of two cycles, and only while a
+W beat that the slice has accepted waits for the outbound buffer's write port.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -269,10 +270,10 @@ APB access during a fabric reset              PSLVERR; STATUS bit 0 reads 1; ``S
 AHB transfer and AXI request to one address   the order between them at the target is free
 ECO revision, ``URGENT`` enabled for port u   while u and other sources keep writes (or
                                               reads) waiting for one subordinate and
-                                              ``URGENT`` is unchanged, no two requests in a
-                                              row on its m_axi come from sources other
-                                              than u, at most two in a row come from u,
-                                              and every waiting source is issued within
+                                              ``URGENT`` is not written, no two requests
+                                              in a row on its m_axi come from sources
+                                              other than u, at most two in a row come from
+                                              u, and every waiting source is issued within
                                               16 requests (8 in the base revision); the
                                               order is otherwise free
 ============================================= =============================================
@@ -282,9 +283,9 @@ AHB-Lite behaviour
 ------------------
 
 Each NONSEQ or SEQ transfer of a byte, halfword or word becomes one fabric
-request of one beat, with ID 0,
-the transfer's size, burst INCR and the address ``{AHB_UPPER[7:0],
-ahb_haddr}``. Its data use byte lanes ``ahb_haddr[2:0]`` of the 64-bit bus.
+request of one beat, with ID 0, the transfer's size, burst INCR, lock 0, QoS 0
+and the address ``{AHB_UPPER[7:0], ahb_haddr}``. Its data use byte lanes
+``ahb_haddr[2:0]`` of the 64-bit bus.
 Cache is ``{2'b00, hprot[3], hprot[2]}`` and protection ``{~hprot[0], 1'b0,
 hprot[1]}``. IDLE and BUSY transfers get a zero-wait OKAY. The bridge has one
 transfer outstanding. It holds HREADYOUT low in the data phase until the fabric
@@ -320,7 +321,8 @@ reset alone      effect
 
 Every AXI valid and ready output falls as soon as ``rst_n`` asserts, and
 ``ahb_hreadyout`` with them. Rising edges of ``clk`` are numbered from the first
-one after ``rst_n`` rises, which is edge 1. The slices leave reset at edge 2. The
+one after ``rst_n`` rises, which is edge 1. The slices leave reset at edge 2,
+and ``ahb_hresetn`` rises at edge 3. The
 AXI valid and ready outputs stay low until at least edge 3, and
 ``ahb_hreadyout`` until at least edge 2. An AXI request whose valid is raised in
 the first cycle after a reset ends waits, with its valid held, until the
@@ -340,17 +342,22 @@ Latency is counted from the cycle of the handshake that completes a request at
 the source (AR, or the last W beat) to the cycle in which ARVALID, AWVALID or
 the first WVALID rises at the target, and from the first R or B handshake at
 the target to the first RVALID or BVALID at the source. The uncontended values
-depend on the headers that the request takes on the link.
+depend on the headers that the request takes on the link. Headers to and from
+the bridge (port 8) are never omitted. For the bridge, latency counts from the
+AHB address phase to ARVALID or AWVALID at the target, and from the R or B
+handshake at the target to the cycle in which ``ahb_hreadyout`` rises.
 
-============== ============ ================ ========= =========
-path           address sent address restored no header limit
-============== ============ ================ ========= =========
-read request   8 cycles     7 cycles                   12 cycles
-write request  8 cycles     7 cycles         8 cycles  12 cycles
-first WVALID   11 cycles    10 cycles        10 cycles 12 cycles
-read response  10 cycles    10 cycles                  12 cycles
-write response 8 cycles     8 cycles         8 cycles  12 cycles
-============== ============ ================ ========= =========
+=============== ============= ================ ========= =========
+path            address sent  address restored no header limit
+=============== ============= ================ ========= =========
+read request    8 cycles      7 cycles                   12 cycles
+write request   8 cycles      7 cycles         8 cycles  12 cycles
+first WVALID    11 cycles     10 cycles        10 cycles 12 cycles
+read response   10 cycles     10 cycles                  12 cycles
+write response  8 cycles      8 cycles         8 cycles  12 cycles
+bridge request  7 cycles                                 12 cycles
+bridge response 6 or 7 cycles                            12 cycles
+=============== ============= ================ ========= =========
 
 An INCR burst, or a part of a split one, has its address restored when the
 previous burst of its kind from the same source to the same target was INCR too
@@ -358,18 +365,27 @@ and the new one starts at that burst's address plus its length in bytes. Every
 other request, the first between two ports included, sends its address. A write
 goes with no header at all when its address is restored, its ID, length and
 attributes equal those of the previous write from the source to that target,
-and the source's previous request was that write. A read always sends its
-control header. The values hold when no other source has used the output for
-that class in between, and a change of source at the output adds one cycle to
-any path. Uncontended, the W beats of a part reach the target's ``m_axi`` in
-consecutive cycles while WREADY is high, and the R beats of a burst reach the
-source's ``s_axi`` in consecutive cycles while RREADY is high.
+and the source's previous request on the link was that write (a miss does not
+count). A read always sends its control header. The values hold when no other
+source has used the output for that class in between, and a change of source at
+the output adds one cycle to a write with no header and to a read response
+whose RP is omitted. Uncontended, the W beats of a part reach the target's
+``m_axi`` in consecutive cycles while WREADY is high, and the R beats of a burst
+reach the source's ``s_axi`` in consecutive cycles while RREADY is high.
 
 Back-to-back sequential 8-beat INCR bursts of 64-bit beats from one source to
 one target, with one ID and equal attributes, take 8 cycles per burst in each
 direction, for reads alone or writes alone. For reads this holds while the target's first R beat follows its AR
 handshake by at most 16 cycles and the beats of a burst come back to back, and
-for writes while its B follows the last W beat by at most 16 cycles.
+for writes while its B follows the last W beat by at most 16 cycles. A slice
+that targets itself takes 9 cycles a burst, because its one link also carries
+the write responses or the reads' control headers. For the same reason the
+beats of its split bursts can be a cycle apart.
+
+Each W beat whose strobes are not all set, and each R beat whose code differs
+from the previous beat's, takes one more link cycle, and a first W beat with
+partial strobes can delay the first WVALID by one cycle. The figures above
+assume full strobes and one code per burst.
 
 Read data beside write data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,8 +417,9 @@ The inbound buffer of a slice has one write port. It is shared by the write
 data that arrive on the link for the slice's ``m_axi`` and the read data that
 arrive for its ``s_axi``. When both have a beat in one cycle they take turns,
 write data first after a fabric reset, and the turn passes in every cycle in
-which both are waiting. Read data arriving in every cycle therefore never hold
-back a write, and its first WVALID stays within the 12-cycle limit.
+which both are waiting. While read data arrive in every cycle, the link to the
+slice carries a write's phases and the read data in turn, so AWVALID can come
+one cycle and the first WVALID two cycles later than in the latency table.
 
 The responses that a slice returns from its ``m_axi`` leave on its link through
 one packer. When a write response and a read response are both ready to leave

@@ -583,7 +583,7 @@ is granted to ``o`` in that cycle, and the pointer and ``h[o]`` keep their
 values. With bit 4 clear the grants are those of the base revision cycle for
 cycle.
 
-While ``URGENT`` is unchanged, these bounds hold for every output ``o``:
+While ``URGENT`` is not written, these bounds hold for every output ``o``:
 
 * while another input requests ``o``, ``u`` wins at most two boundaries of
   ``o`` in a row;
