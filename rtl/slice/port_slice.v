@@ -659,7 +659,6 @@ module port_slice (
     .response_valid   (rx_response_valid),
     .response_head    (rx_response_head),
     .response_pop     (rx_response_pop),
-    .b_room           (b_room),
     .write_response   (response_write),
     .response_source  (response_source),
     .response_code    (response_code),

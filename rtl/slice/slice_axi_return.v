@@ -34,7 +34,9 @@ module slice_axi_return (
 
   wire [9:0] b_out;
 
-  slice_out_queue #(.WIDTH(10), .CLEAR_BITS(10)) u_b_out (
+  // one entry for every write part that the manager-side OTT can hold, so
+  // that a write response always sinks while BREADY is low
+  slice_out_queue #(.WIDTH(10), .CLEAR_BITS(10), .ENTRIES(31)) u_b_out (
     .clk       (clk),
     .reset     (reset),
     .reserve   (b_reserve),
@@ -65,7 +67,8 @@ module slice_axi_return (
   wire r_last = r_beat == burst_len;
   wire r_issue = burst_valid & r_room & (burst_decerr | (read_filled & read_grant));
 
-  slice_fifo #(.WIDTH(17), .PTR_BITS(3)) u_bursts (
+  // one entry for every read that the OTT and the response region can hold
+  slice_fifo #(.WIDTH(17), .PTR_BITS(5)) u_bursts (
     .clk            (clk),
     .reset          (reset),
     .hold           (1'b0),

@@ -103,7 +103,9 @@ module slice_manager_ott (
   wire [7:0] ring_after = {1'b0, ring_used} + {1'b0, ring_need};
   wire       ring_room = ring_after <= 8'd64;
 
-  wire issue_link = ~part_decerr & free_any & packer_ready & (~pick_read | (ring_room & (~read_part_first | read_burst_room)));
+  // A write part reserves its B entry when it issues, so that its response
+  // is never refused on the link.
+  wire issue_link = ~part_decerr & free_any & packer_ready & (pick_read ? (ring_room & (~read_part_first | read_burst_room)) : b_room);
   wire issue_local = part_decerr & (pick_read ? read_burst_room : (b_room & ~response_write));
   wire issue_any = (write_part_valid | read_part_valid) & ~blocked & (issue_link | issue_local);
   wire allocate = issue_any & ~part_decerr;
@@ -302,7 +304,7 @@ module slice_manager_ott (
       merge_error_code[merge_source] <= merge_code;
   end
 
-  assign b_reserve = response_write | (write_part_take & part_decerr);
+  assign b_reserve = write_part_take;
   assign b_cancel = merge_valid & ~merge_last;
   assign b_push = (merge_valid & merge_last) | local_valid;
   assign b_data = local_valid ? {local_id, 2'b11} : {table_rdata[7:0], merged_code};

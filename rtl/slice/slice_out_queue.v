@@ -1,6 +1,7 @@
 module slice_out_queue #(
   parameter WIDTH      = 8,
-  parameter CLEAR_BITS = 0
+  parameter CLEAR_BITS = 0,
+  parameter ENTRIES    = 2
 ) (
   input  wire             clk,
   input  wire             reset,
@@ -14,37 +15,42 @@ module slice_out_queue #(
   output wire [WIDTH-1:0] out_data
 );
 
-  // An entry is reserved a cycle before its data arrive, and room counts
-  // reservations as well as held entries. A reservation can be dropped in the
-  // cycle its data would have arrived.
-  reg             out_valid_q;
-  reg [WIDTH-1:0] out_data_q;
-  reg [WIDTH-1:0] entry0;
-  reg [WIDTH-1:0] entry1;
-  reg [1:0]       stored;
-  reg [1:0]       total;
-  reg             room_q;
+  localparam STORED_BITS = $clog2(ENTRIES + 1);
+  localparam TOTAL_BITS = $clog2(ENTRIES + 2);
+  localparam [TOTAL_BITS-1:0] FULL = ENTRIES + 1;
 
-  wire       out_taken = out_valid_q & out_ready;
-  wire       out_free = ~out_valid_q | out_ready;
-  wire [1:0] total_next = total + {1'b0, reserve} - {1'b0, out_taken} - {1'b0, cancel};
+  // An entry is reserved before its data arrive, and room counts
+  // reservations as well as held entries. A reservation can be dropped in
+  // place of its data.
+  reg                   out_valid_q;
+  reg [WIDTH-1:0]       out_data_q;
+  reg [WIDTH-1:0]       entry [0:ENTRIES-1];
+  reg [STORED_BITS-1:0] stored;
+  reg [TOTAL_BITS-1:0]  total;
+  reg                   room_q;
+
+  wire                  out_taken = out_valid_q & out_ready;
+  wire                  out_free = ~out_valid_q | out_ready;
+  wire                  any_stored = stored != {STORED_BITS{1'b0}};
+  wire                  shift = out_free & any_stored;
+  wire [TOTAL_BITS-1:0] total_next = total + {{(TOTAL_BITS-1){1'b0}}, reserve} - {{(TOTAL_BITS-1){1'b0}}, out_taken} - {{(TOTAL_BITS-1){1'b0}}, cancel};
 
   always @(posedge clk) begin
     if (reset) begin
       out_valid_q <= 1'b0;
-      stored <= 2'd0;
-      total <= 2'd0;
+      stored <= {STORED_BITS{1'b0}};
+      total <= {TOTAL_BITS{1'b0}};
       room_q <= 1'b0;
     end else begin
       total <= total_next;
-      room_q <= total_next != 2'd3;
+      room_q <= total_next != FULL;
       if (out_free) begin
-        out_valid_q <= (stored != 2'd0) | push;
+        out_valid_q <= any_stored | push;
       end
-      if (out_free & (stored != 2'd0))
-        stored <= stored - 2'd1 + {1'b0, push};
-      else if (~out_free | (stored != 2'd0))
-        stored <= stored + {1'b0, push};
+      if (shift)
+        stored <= stored - {{(STORED_BITS-1){1'b0}}, 1'b1} + {{(STORED_BITS-1){1'b0}}, push};
+      else if (~out_free | any_stored)
+        stored <= stored + {{(STORED_BITS-1){1'b0}}, push};
     end
   end
 
@@ -57,27 +63,25 @@ module slice_out_queue #(
   always @(posedge clk) begin
     if (reset) begin
       out_data_q <= out_data_q & ~CLEAR;
-    end else if (out_free & ((stored != 2'd0) | push)) begin
-      if (stored != 2'd0)
-        out_data_q <= entry0;
+    end else if (out_free & (any_stored | push)) begin
+      if (any_stored)
+        out_data_q <= entry[0];
       else
         out_data_q <= push_data;
     end
   end
 
-  // two entries behind it
+  // entries behind it, shifting towards the head
+  wire [STORED_BITS-1:0] slot = shift ? stored - {{(STORED_BITS-1){1'b0}}, 1'b1} : stored;
+  wire                   entry_push = push & ~(out_free & ~any_stored);
+
+  integer index;
   always @(posedge clk) begin
-    if (out_free & (stored != 2'd0)) begin
-      if (stored == 2'd2)
-        entry0 <= entry1;
-      else
-        entry0 <= push_data;
-      entry1 <= push_data;
-    end else if (push & ~(out_free & (stored == 2'd0))) begin
-      if (stored == 2'd0)
-        entry0 <= push_data;
-      else
-        entry1 <= push_data;
+    for (index = 0; index < ENTRIES; index = index + 1) begin
+      if (entry_push & (slot == index[STORED_BITS-1:0]))
+        entry[index] <= push_data;
+      else if (shift & (index < ENTRIES - 1))
+        entry[index] <= entry[(index + 1) % ENTRIES];
     end
   end
 

@@ -7,7 +7,6 @@ module slice_response_unpacker (
   input  wire [70:0] response_head,
   output wire        response_pop,
 
-  input  wire        b_room,
   output wire        write_response,
   output wire [2:0]  response_source,
   output wire [1:0]  response_code,
@@ -51,7 +50,7 @@ module slice_response_unpacker (
   wire rd_last = rd_go & (beats_now == 5'd1);
 
   assign lookup_source = start_source;
-  assign write_response = response_valid & rp_write & b_room;
+  assign write_response = response_valid & rp_write;
   assign response_source = start_source;
   assign response_code = data[9:8];
   assign read_done = rd_last;
