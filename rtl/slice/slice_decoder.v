@@ -35,14 +35,14 @@ module slice_decoder (
 
       clock_gate u_base_gate (
         .clk         (clk),
-        .enable      (select & (cfg_addr[1:0] == 2'd0)),
+        .enable      (reset | (select & (cfg_addr[1:0] == 2'd0))),
         .test_enable (scan_en),
         .gclk        (base_clk)
       );
 
       clock_gate u_limit_gate (
         .clk         (clk),
-        .enable      (select & (cfg_addr[1:0] == 2'd1)),
+        .enable      (reset | (select & (cfg_addr[1:0] == 2'd1))),
         .test_enable (scan_en),
         .gclk        (limit_clk)
       );
@@ -55,11 +55,17 @@ module slice_decoder (
       );
 
       always @(posedge base_clk) begin
-        base <= cfg_wdata;
+        if (reset)
+          base <= 28'd0;
+        else
+          base <= cfg_wdata;
       end
 
       always @(posedge limit_clk) begin
-        limit <= cfg_wdata;
+        if (reset)
+          limit <= 28'd0;
+        else
+          limit <= cfg_wdata;
       end
 
       always @(posedge ctrl_clk) begin
