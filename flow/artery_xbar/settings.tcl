@@ -9,7 +9,7 @@ set slice_halo 0.27
 # regions of the spine
 set centre_patterns {g_input* g_output* u_config.* u_fabric_reset_sync.* core_reset_n*}
 set centre_density 0.55
-set west_patterns {u_bridge.* u_apb.* u_apb_reset_sync.* u_status_reset_sync.*}
+set west_patterns {u_bridge.* u_apb.* u_apb_reset_sync.* u_status_reset_sync.* u_status_sync.*}
 set west_density 0.45
 
 # pins

@@ -2,6 +2,7 @@ module apb_regs (
   input  wire        pclk,
   input  wire        reset_n,
   input  wire        scan_en,
+  input  wire        fabric_reset_status,
   input  wire        fabric_reset_seen,
 
   input  wire        apb_psel,
@@ -67,7 +68,7 @@ module apb_regs (
     if (is_id) begin
       pclk_read_data = ID_VALUE;
     end else if (is_status) begin
-      pclk_read_data = {31'd0, fabric_reset_seen};
+      pclk_read_data = {31'd0, fabric_reset_status};
     end else if (is_scratch) begin
       pclk_read_data = scratch;
     end

@@ -666,6 +666,17 @@ module artery_xbar (
     .rst_sync_n (fabric_reset_pclk_n)
   );
 
+  // The status synchronizer clears at once as rst_n asserts, so its output
+  // is synchronized again before the APB block's state and clock gate read
+  // it. STATUS alone reads it directly, through one flop.
+  wire fabric_reset_held_n;
+
+  sync_2ff u_status_sync (
+    .clk (pclk),
+    .d   (fabric_reset_pclk_n),
+    .q   (fabric_reset_held_n)
+  );
+
   // the cluster is released together with the bridge, which takes the registered copy of the reset
   assign ahb_hresetn = fabric_reset_n & (core_reset_n | test_mode);
 
@@ -810,25 +821,26 @@ module artery_xbar (
   wire [27:0] crossing_read_data;
 
   apb_regs u_apb (
-    .pclk              (pclk),
-    .reset_n           (apb_reset_n),
-    .scan_en           (scan_en),
-    .fabric_reset_seen (~fabric_reset_pclk_n),
-    .apb_psel          (apb_psel),
-    .apb_penable       (apb_penable),
-    .apb_pwrite        (apb_pwrite),
-    .apb_paddr         (apb_paddr),
-    .apb_pwdata        (apb_pwdata),
-    .apb_pready        (apb_pready),
-    .apb_prdata        (apb_prdata),
-    .apb_pslverr       (apb_pslverr),
-    .request           (crossing_request),
-    .acknowledge       (crossing_acknowledge),
-    .held_write        (held_write),
-    .held_kind         (held_kind),
-    .held_addr         (held_addr),
-    .held_wdata        (held_wdata),
-    .read_data         (crossing_read_data)
+    .pclk                (pclk),
+    .reset_n             (apb_reset_n),
+    .scan_en             (scan_en),
+    .fabric_reset_status (~fabric_reset_pclk_n),
+    .fabric_reset_seen   (~fabric_reset_held_n),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_paddr           (apb_paddr),
+    .apb_pwdata          (apb_pwdata),
+    .apb_pready          (apb_pready),
+    .apb_prdata          (apb_prdata),
+    .apb_pslverr         (apb_pslverr),
+    .request             (crossing_request),
+    .acknowledge         (crossing_acknowledge),
+    .held_write          (held_write),
+    .held_kind           (held_kind),
+    .held_addr           (held_addr),
+    .held_wdata          (held_wdata),
+    .read_data           (crossing_read_data)
   );
 
   config_bus u_config (
