@@ -60,6 +60,12 @@ signal (``s_axi`` / ``m_axi``)       width notes
 ``arvalid``, ``arready``             1
 ==================================== ===== ================================
 
+A slice keeps at most 32 requests from its ``s_axi`` outstanding, reads and
+writes together, and each part of a split burst counts as one. Its reads are
+also held to 64 beats in flight, so it keeps 32, 16, 8 or 4 reads of 1, 4, 8 or
+16 beats outstanding. A write counts until its B transfer on ``s_axi``, so while
+BREADY is low the slice stops issuing writes at 32 and its reads go on.
+
 AHB-Lite port
 ~~~~~~~~~~~~~
 
@@ -140,7 +146,8 @@ An access completes with PSLVERR, and changes nothing, in these cases:
 * a write of ``REGION_CTRL`` whose target field is 8 or more;
 * a write to ``ID`` or ``STATUS``;
 * an access to a ``clk``-side register while the fabric reset is seen (STATUS
-  bit 0 is 1), or one that is waiting when ``rst_n`` asserts.
+  bit 0 is 1, and two more ``pclk`` cycles after it falls), or one that is
+  waiting when ``rst_n`` asserts.
 
 A ``clk``-side write has taken effect in every decoder when the APB access
 completes. An address handshake at any port after that uses the new value. A
@@ -303,7 +310,7 @@ Resets
 reset alone      effect
 ================ ===================================================================
 ``rst_n``        all ``clk`` state clears: links idle, OTTs and buffers empty,
-                 credits full, region enables off, ``AHB_UPPER`` 0, and
+                 credits full, every region register 0, ``AHB_UPPER`` 0, and
                  ``ahb_hresetn`` asserted. No AXI ready rises and no AXI valid is
                  driven until the reset ends. APB accesses to ``clk``-side
                  registers complete with PSLVERR. ``pclk``-side registers keep

@@ -222,8 +222,11 @@ registered room flag, so the allocator never waits for ``li_ready``, and
 Every response sinks:
 
 * a slice sends a read request only after it has reserved the response's beats
-  in its inbound buffer and an entry in its manager-side OTT, and a write
-  request only with an OTT entry;
+  in its inbound buffer, an entry in its manager-side OTT and, for a burst's
+  first part, one of the 32 entries of its read-burst queue;
+* a slice sends a write request only with an OTT entry and one of the 32
+  entries of its B queue, which it keeps until the B transfer on ``s_axi``, so
+  a write response is taken off the link even while BREADY is low;
 * the bridge has one transfer outstanding;
 * a write request leaves the source slice only when all beats of its part are
   in the outbound buffer.
@@ -435,9 +438,11 @@ when ``presetn`` asserts is applied whole or not at all.
 
 The ``clk`` side ignores a request until it has seen the request low once
 since its own reset. A request that was raised before a fabric reset is
-therefore never performed after it. The APB side sees the fabric reset through
-a reset synchronizer of ``rst_n`` in ``pclk``, asserted at once, and completes a
-waiting access with PSLVERR.
+therefore never performed after it. On the APB side a reset synchronizer of
+``rst_n`` in ``pclk`` asserts at once and feeds STATUS through its one read
+flop. The state machine and the held registers' clock gate read it only after
+two more flops on ``pclk``, because its assertion is asynchronous to ``pclk``,
+and then complete a waiting access with PSLVERR.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
