@@ -48,6 +48,12 @@ to = ["u_fabric_reset_sync.stage1", "u_fabric_reset_sync.stage2", "u_status_rese
 reason = "rst_n asserts asynchronously and is released through two flops on clk for the fabric and on pclk for STATUS"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_status_sync.stage1"]
+reason = "the status reset synchronizer's output falls at once as rst_n asserts, and passes two more flops on pclk before the APB block's state machine and clock gate read it"
+
+[[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
