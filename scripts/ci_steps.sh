@@ -9,7 +9,7 @@ source scripts/steps.sh
 
 # the function checks need no layout, so they run beside the flow: the top's, and the urgent-port
 # revision's on its patched copy of the tree
-steps=${CI_STEPS:-function_top function_eco function_slice place_slice equiv_slice early_slice early_top floorplan scan_shift xcheck region_lookup ott_lists hold_census grade_early}
+steps=${CI_STEPS:-function_top function_eco function_slice place_slice equiv_slice early_slice early_top floorplan scan_shift xcheck region_lookup ott_lists reset_crossing hold_census grade_early}
 background_names=()
 background_pids=()
 background_starts=()
@@ -57,6 +57,9 @@ for step_name in $steps; do
     ott_lists)
       # the unit bench of the manager-side table's order lists, and the mutant that it must reject
       step "$step_name" make ott-lists ott-lists-case ;;
+    reset_crossing)
+      # the case first, so that the check is seen to list its bad copy whatever it finds in the RTL
+      step "$step_name" make reset-crossing-case reset-crossing ;;
     hold_census)
       # bad inputs of the hold census and correlation; both need routed stages and sign-off's runs
       step "$step_name" make hold-census-case hold-correlation-case ;;

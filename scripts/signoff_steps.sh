@@ -108,7 +108,8 @@ run_step() {
       step "$step_name" "${mk[@]}" allocator-loop ;;
     own_cases)
       step "$step_name" "${mk[@]}" check-floorplan-case scan-shift-case xcheck-case flat-timing-case check-targets-case \
-        region-lookup-equiv region-lookup-equiv-case ott-lists ott-lists-case ;;
+        region-lookup-equiv region-lookup-equiv-case ott-lists ott-lists-case \
+        reset-crossing-case ;;
     handoff)
       step "$step_name" "${mk[@]}" handoff handoff-urgent ;;
     *)
