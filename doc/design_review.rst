@@ -9,7 +9,9 @@ second review of the plan, rows from N1 on from the review of the
 specification after the link and allocator changes of rows R21 to R24, and rows
 E1 to E7 from the review of the ECO revision's rules. Rows V1 to V6 are faults
 of the specification that verification found later: four mutants that survived
-sign-off's mutant check, a timing exception of the top and a bench check.
+sign-off's mutant check, a timing exception of the top and a bench check. Rows
+V7 to V10 are faults of the RTL that were seen at the ports, or follow from it,
+after release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -431,3 +433,40 @@ sign-off's mutant check, a timing exception of the top and a bench check.
      - The interface document gives the turn, write response first after a
        fabric reset and passed in every cycle in which both wait.
      - bench ``test=response_turns``
+   * - V7
+     - A manager held BREADY low over four write responses. The slice's B
+       queue held three, so the fourth stayed on its inbound link, and every
+       later response to that slice and from the answering slice waited behind
+       it, another manager's read data included.
+     - serious
+     - A write part reserves one of the 32 entries of the B queue when it
+       issues, so every write response is taken off the link. While BREADY is
+       low the slice stops issuing writes at 32 and its reads go on.
+     - bench ``test=bready_hold`` (8 writes, then 40, with BREADY low)
+   * - V8
+     - A slice issued at most 8 reads, whatever their length, because its
+       read-burst queue held 8. In the ECO revision the urgent port then
+       stopped requesting 2-beat reads and 20 grants in a row went to others.
+     - serious
+     - The read-burst queue holds 32, so a slice keeps 32, 16, 8 or 4 reads of
+       1, 4, 8 or 16 beats outstanding.
+     - bench ``test=read_depth``; ECO bench ``test=urgent_short_reads``
+   * - V9
+     - After a fabric reset, a region whose control alone was written again
+       decoded with its old base and limit in every slice, although both read
+       0.
+     - moderate
+     - The decoders' base and limit clear under reset, as the control does.
+     - bench ``test=region_reset`` (rst_n low for 3, 7, 16 and 40 cycles)
+   * - V10
+     - The APB state machine, its read data and the held registers' clock gate
+       took the status synchronizer's output as data, which falls as soon as
+       ``rst_n`` asserts. Flops that resolved the edge differently could leave
+       the crossing request high, and the next ``clk``-side access then hung
+       the APB bus until ``presetn``.
+     - serious
+     - A ``sync_2ff`` on ``pclk`` follows the status synchronizer, and the
+       state machine and the gate read its output. STATUS still reads the
+       first synchronizer through its read-data flop.
+     - ``make reset-crossing`` and its bad copy; the check still lists
+       ``u_apb.apb_prdata[0]``, the STATUS read flop, so it fails
