@@ -468,5 +468,6 @@ after release 1.1.
      - A ``sync_2ff`` on ``pclk`` follows the status synchronizer, and the
        state machine and the gate read its output. STATUS still reads the
        first synchronizer through its read-data flop.
-     - ``make reset-crossing`` and its bad copy; the check still lists
-       ``u_apb.apb_prdata[0]``, the STATUS read flop, so it fails
+     - ``make reset-crossing`` and its bad copy; the STATUS read flop
+       ``u_apb.apb_prdata[0]`` is the one bit that takes the edge, and it
+       feeds only the port

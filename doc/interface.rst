@@ -60,11 +60,12 @@ signal (``s_axi`` / ``m_axi``)       width notes
 ``arvalid``, ``arready``             1
 ==================================== ===== ================================
 
-A slice keeps at most 32 requests from its ``s_axi`` outstanding, reads and
-writes together, and each part of a split burst counts as one. Its reads are
-also held to 64 beats in flight, so it keeps 32, 16, 8 or 4 reads of 1, 4, 8 or
-16 beats outstanding. A write counts until its B transfer on ``s_axi``, so while
-BREADY is low the slice stops issuing writes at 32 and its reads go on.
+A slice keeps at most 32 requests from its ``s_axi`` outstanding at the
+targets, reads and writes together, and each part of a split burst counts as
+one. Its reads are also held to 64 beats in flight, so it keeps 32, 16, 8 or 4
+reads of 1, 4, 8 or 16 beats outstanding. It also holds at most 32 write parts
+from their issue to the B transfer on ``s_axi``, so while BREADY is low it stops
+issuing writes at 32 and its reads go on.
 
 AHB-Lite port
 ~~~~~~~~~~~~~

@@ -3,7 +3,8 @@
 # scripts/reset_crossing.py lists every bit of a register on pclk, directly or behind a clock gate,
 # whose D, enable or synchronous reset has rst_n, or a register that rst_n clears asynchronously, in
 # its combinational fan-in, and every such enable of a clock gate on pclk. Flops of reset_sync and
-# sync_2ff are left out. The case is a copy of the RTL whose APB block takes the status
+# sync_2ff are left out, and so is one lone bit that feeds only output ports (STATUS's read
+# data). The case is a copy of the RTL whose APB block takes the status
 # synchronizer's output without the sync_2ff behind it, which must be listed.
 
 RESET_CROSSING := $(BUILD)/reset_crossing

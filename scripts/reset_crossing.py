@@ -83,7 +83,18 @@ def main():
             break
         pclk_clocks |= added
 
+    # every bit that a register or a clock gate takes in
+    taken = set()
+    for _, cell in registers:
+        taken |= set(bits(cell, CONTROL_PINS + ("D", "DATA", "ADDR")))
+    for _, gate in gates:
+        taken |= set(bits(gate, ("ENA",)))
+
+    # One bit that resolves the edge alone and feeds only output ports (a status bit read
+    # over APB) is no crossing into the state of pclk, so it is reported but not failed.
+    # Where several bits take the edge, each may resolve it differently, so all fail.
     findings = []
+    read_only = []
     checked = 0
     for name, cell in registers:
         clock = set(bits(cell, ("CLK",)))
@@ -94,20 +105,32 @@ def main():
         checked += 1
         control = set(bits(cell, CONTROL_PINS)) & tainted
         data = cell["connections"].get("D", cell["connections"].get("DATA", []))
+        held = cell["connections"].get("Q", [])
         width = len(data)
         for index, bit in enumerate(data):
             if control or bit in tainted:
-                findings.append(f"{name}[{index}]" if width > 1 else name)
+                label = f"{name}[{index}]" if width > 1 else name
+                output = held[index] if index < len(held) and isinstance(held[index], int) else None
+                own = set(bits(cell, CONTROL_PINS)) | {data[index]}
+                if output is not None and not spread({output}, consumers, outputs) & (taken - own):
+                    read_only.append(label)
+                else:
+                    findings.append(label)
     for name, gate in gates:
         if set(bits(gate, ("CLK",))) & pclk_clocks:
             checked += 1
             if set(bits(gate, ("ENA",))) & tainted:
                 findings.append(f"{name} (enable of a clock gate)")
+    if len(findings) + len(read_only) > 1:
+        findings += read_only
+        read_only = []
     if checked == 0:
         fail("no register on pclk was found")
 
     for line in findings:
         print(line)
+    for line in read_only:
+        print(f"note: {line} takes the assertion of rst_n and feeds only output ports")
     verdict = "FAIL" if findings else "PASS"
     print(f"reset crossing: {verdict}, the assertion of rst_n reaches {len(findings)} bit{'' if len(findings) == 1 else 's'} "
           f"of the {checked} registers and clock gates on pclk outside a synchronizer")

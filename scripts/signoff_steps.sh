@@ -109,7 +109,7 @@ run_step() {
     own_cases)
       step "$step_name" "${mk[@]}" check-floorplan-case scan-shift-case xcheck-case flat-timing-case check-targets-case \
         region-lookup-equiv region-lookup-equiv-case ott-lists ott-lists-case \
-        reset-crossing-case ;;
+        reset-crossing reset-crossing-case ;;
     handoff)
       step "$step_name" "${mk[@]}" handoff handoff-urgent ;;
     *)
