@@ -745,6 +745,14 @@ lassign [$settle_flop getLocation] x y
 [$block findInst eco_urgent_settle_next] setLocation $x $y
 [[$block findInst eco_urgent_settle_next] findITerm B] connect [nearest_net $reset_n_nets $x $y]
 
+# The settle state's read enable sits among the configuration bus's state flops. Taken from
+# core_reset_n itself, it loaded that flop's net with a long wire (486 ps of slew at SS, run e50).
+set settle_nor [$block findInst eco_urgent_settle_nor]
+lassign [$settle_nor getLocation] x y
+set reset_pin [$settle_nor findITerm A]
+$reset_pin disconnect
+$reset_pin connect [nearest_net $reset_nets $x $y]
+
 # urgent_settle launches into the turn, so the new flops take the earliest clock leaf within
 # 30 um that no clock gate holds, beside a scan flop, whose scan enable and chain they share.
 proc clock_arrival {inst} {
@@ -1060,6 +1068,9 @@ if {[llength $hold_added]} {
     puts "eco: [llength $hold_added] hold buffers from the setup repair, placed and routed"
 }
 report_stage eco extracted
+if {[file size $::env(FLOW_REPORTS)/eco.drv] > 0} {
+    error "eco: slew, capacitance or fanout violations after the change (reports/eco.drv)"
+}
 
 # The timer gives nets under case analysis no slew, so the new flops' scan enables are checked
 # with the scan ports free.
