@@ -378,17 +378,18 @@ Open items
 ----------
 
 Main after release 1.1 holds the hold buffer recovery for release 1.2
-(``runs/hold_recovery.rst``), which is not cut. One item is open in
-``signoff/pending``: on the release 1.2 base (t54) the urgent-port revision
-(e49) misses hold by 5.6 ps at FF on a path that the change adds, from
-``u_config.cfg_wdata[0]`` through the new read multiplexer into
-``u_config.read_data[0]``, because the change repairs setup by threshold alone
-and puts no hold buffer on its own paths; the revision's flat timing misses
-by the same path. The 893 ps grade's top and revision have not been signed
-off on the new scripts. The top's output ports' hold is left to sign-off,
-whose reference register for the port budgets sits about 40 ps earlier at FF
-than the flow's; an SoC that times those outputs against another reference
-must check them again.
+(``runs/hold_recovery.rst``), which is not cut, and four mends of the RTL
+(``runs/rtl_mends.rst``). Both levels and both revisions give SIGNOFF PASS at
+each period on the mended RTL (s35, t56 and e51 at 943 ps, g14, g15 and g16 at
+893 ps), and ``signoff/pending`` is empty. One target is missed: the
+partition's outline is the specification's cap of 10,543 um2, sized at 56%
+from the first synthesis, and the mended netlist, with 707 more registers for
+the 32-entry B and read-burst queues, starts at 59.7% (59.9% at 893 ps)
+against the target check's 55.5% to 58%. The grade's partition closes hold
+with 0.04 ps to spare at FF (g14). The top's output ports' hold is left to
+sign-off, whose reference register for the port budgets sits about 40 ps
+earlier at FF than the flow's; an SoC that times those outputs against another
+reference must check them again.
 
 Release 1.1 (commit 765afcb, the
 1.12 GHz grade beside the 943 ps build) was built and signed off from a clean

@@ -1093,3 +1093,91 @@ keep it.
      - 35,700
      - 6,382.7
      - :doc:`hold_recovery`
+   * - s35
+     - port_slice
+     - mended RTL, --record at dd566e7: SIGNOFF PASS
+     - +20.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 38,874
+     - 6,797.5
+     - :doc:`rtl_mends`
+   * - t55
+     - artery_xbar
+     - mended RTL, beside the partition's second run: SIGNOFF FAIL (levels)
+     - +23.8
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 40,454
+     - 6,047.3
+     - :doc:`rtl_mends`
+   * - e50
+     - artery_xbar, urgent-port revision
+     - on t55: SIGNOFF FAIL (slew of eco_urgent_settle_nor, levels)
+     - +8.7
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - +287
+     - 6,086.0
+     - :doc:`rtl_mends`
+   * - t56
+     - artery_xbar
+     - t55 again after s35, --record: SIGNOFF PASS
+     - +23.8
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 40,454
+     - 6,047.3
+     - :doc:`rtl_mends`
+   * - e51
+     - artery_xbar, urgent-port revision
+     - on t56 with the settle NOR on its nearest reset copy, --record: SIGNOFF PASS
+     - +22.1
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - +287
+     - 6,086.0
+     - :doc:`rtl_mends`
+   * - g14
+     - port_slice, 893 ps grade
+     - mended RTL, --record: SIGNOFF PASS
+     - +21.9
+     - 0
+     - +0.0
+     - 0
+     - 0
+     - 38,161
+     - 6,850.9
+     - :doc:`rtl_mends`
+   * - g15
+     - artery_xbar, 893 ps grade
+     - mended RTL, --record: SIGNOFF PASS
+     - +35.2
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 41,253
+     - 6,084.5
+     - :doc:`rtl_mends`
+   * - g16
+     - artery_xbar, urgent-port revision, 893 ps grade
+     - on g15, --record: SIGNOFF PASS
+     - +20.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - +288
+     - 6,123.2
+     - :doc:`rtl_mends`
