@@ -1,14 +1,15 @@
 # Unit bench of the manager-side outstanding table's order lists (tests/unit/manager_ott_lists_tb.sv)
-# in the simulator, on the RTL and on its case: a copy with the mutant that survived sign-off's bench
-# in the 1.12 GHz grade's revision (slice_manager_ott.v:153, 'append_list == list[3:0]' stuck at 1 in
-# the logic of list_tail; tests/cases/manager_ott/list_tail_stuck.patch), which must fail it with a
-# MISMATCH line. A run passes only when the simulator exits 0, the log's verdict is LISTS PASS and no
-# line starts with MISMATCH.
+# in the simulator, on the RTL and on its cases: copies with mutants that survived sign-off's bench,
+# each of which must fail it with a MISMATCH line. list_tail_stuck is 'append_list == list[3:0]' stuck
+# at 1 in the logic of list_tail (the 1.12 GHz grade's revision), and read_head_pop_stuck is pop stuck
+# at 1 in 'pop & (pop_list == append_list)' in the logic of read_head_base (the partition at 943 ps).
+# A run passes only when the simulator exits 0, the log's verdict is LISTS PASS and no line starts
+# with MISMATCH.
 
 OTT_LISTS := $(BUILD)/manager_ott_lists
 OTT_LISTS_BENCH := rtl/slice/slice_fifo.v rtl/lib/rf_32x46.v rtl/macros/fakeregfile_32x46.v \
 	tests/unit/manager_ott_lists_tb.sv
-OTT_LISTS_CASES := tests/cases/manager_ott/list_tail_stuck.patch
+OTT_LISTS_CASES := tests/cases/manager_ott/list_tail_stuck.patch tests/cases/manager_ott/read_head_pop_stuck.patch
 
 # one run: the table's source, the run's folder; prints the verdict line, returns the simulator's status
 ott_lists_run = mkdir -p $(2) && printf '%s\n' $(1) $(OTT_LISTS_BENCH) > $(2)/files.f \
