@@ -17,6 +17,7 @@ include scripts/allocator_loop.mk
 include scripts/link_loops.mk
 include scripts/region_lookup.mk
 include scripts/manager_ott_lists.mk
+include scripts/bench_mutants.mk
 include scripts/reset_crossing.mk
 include scripts/hold_census.mk
 include scripts/hold_correlation.mk
@@ -49,7 +50,8 @@ help:
 	@echo "grade-1g12-handoff  the grade's hand-off views of both revisions in build/1g12/build/handoff"
 	@echo "region-lookup-equiv  the bridge's region lookup against its release 1.0.1 form; -case its bad copy"
 	@echo "link-loops    the link's handshake loops at the routed top, slice by slice; grade-1g12-link-loops at 893 ps"
-	@echo "ott-lists     unit bench of the manager-side table's order lists; ott-lists-case its mutant"
+	@echo "ott-lists     unit bench of the manager-side table's order lists; ott-lists-case its mutants"
+	@echo "bench-mutants-case  the testbench on RTL copies of mutants that sign-off's bench left, each run must fail"
 	@echo "reset-crossing  only synchronizers take the assertion of rst_n on pclk; reset-crossing-case its bad copy"
 
 ci:
