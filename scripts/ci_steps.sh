@@ -9,7 +9,7 @@ source scripts/steps.sh
 
 # the function checks need no layout, so they run beside the flow: the top's, and the urgent-port
 # revision's on its patched copy of the tree
-steps=${CI_STEPS:-function_top function_eco function_slice place_slice equiv_slice early_slice early_top floorplan scan_shift xcheck region_lookup ott_lists reset_crossing hold_census grade_early}
+steps=${CI_STEPS:-function_top function_eco function_slice place_slice equiv_slice early_slice early_top floorplan scan_shift xcheck region_lookup ott_lists bench_mutants reset_crossing hold_census grade_early}
 background_names=()
 background_pids=()
 background_starts=()
@@ -55,8 +55,11 @@ for step_name in $steps; do
     region_lookup)
       step "$step_name" make region-lookup-equiv region-lookup-equiv-case ;;
     ott_lists)
-      # the unit bench of the manager-side table's order lists, and the mutant that it must reject
+      # the unit bench of the manager-side table's order lists, and the mutants that it must reject
       step "$step_name" make ott-lists ott-lists-case ;;
+    bench_mutants)
+      # the testbench, built on a mutant copy of the RTL, must fail each listed run
+      step "$step_name" make bench-mutants-case ;;
     reset_crossing)
       # the case first, so that the check is seen to list its bad copy whatever it finds in the RTL
       step "$step_name" make reset-crossing-case reset-crossing ;;

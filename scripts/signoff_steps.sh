@@ -109,7 +109,7 @@ run_step() {
     own_cases)
       # the chain report is rewritten in the clock tree stage, so the scan case breaks the routed netlist
       step "$step_name" "${mk[@]}" check-floorplan-case scan-shift-case xcheck-case flat-timing-case check-targets-case \
-        region-lookup-equiv region-lookup-equiv-case ott-lists ott-lists-case \
+        region-lookup-equiv region-lookup-equiv-case ott-lists ott-lists-case bench-mutants-case \
         reset-crossing reset-crossing-case SCAN_SLICE_NETLIST="$build/port_slice/port_slice.final.v" ;;
     handoff)
       step "$step_name" "${mk[@]}" handoff handoff-urgent ;;
