@@ -404,6 +404,15 @@ revision (``slice_manager_ott.v:153``, ``append_list == list[3:0]`` stuck at
 1), which the locked bench caught at 943 ps only; the unit bench of the
 order lists rejects an RTL copy of it (``make ott-lists-case``,
 ``runs/manager_ott_lists.rst``). The testbench is locked as released.
+On main's mended RTL, sign-off's bench left survivor 17 in the top
+(``slice_out_queue.v:81``, a stuck compare that leaves the entries of slice
+7's B queue unwritten), survivor 95 in the partition
+(``slice_manager_ott.v:144``, ``pop`` stuck at 1 in the append to
+``read_head_base``) and survivor 93 in the top (``slice_manager_ott.v:155``,
+the mutant of ``list_tail`` above). The run ``+test=bready_hold`` rejects the
+first with the mutant in any one slice's B queue (``make
+bench-mutants-case``), and the order lists' unit bench rejects the other two
+(``make ott-lists-case``).
 In release 1.1 the grade's repair of the AXI4 inputs' hold after routing cost
 those inputs about 15 ps of setup and bought no hold in sign-off's terms
 (``runs/grade_1g12_close.rst``); main no longer makes it.
