@@ -103,7 +103,9 @@ die                                 72.576 x 145.260 um
 The die width is a multiple of 0.432 um, which is eight placement sites and
 nine M5 tracks. The height is 538 rows of 0.27 um, so the ratio is 2.001. The
 floorplan stage reports the utilization of the present netlist at this
-outline (56.0 %), and the die that 56 % would need for it. A first outline,
+outline, and the die that 56 % would need for it. The netlist above gave
+56.0 %. The present one, with the 32-entry B and read-burst queues, gives
+59.7 % (59.9 % at 893 ps), and the outline stays at the specification's cap. A first outline,
 sized at 16 regions (76.896 x 153.9 um), was 50.2 % full once the region count
 was set to eight, and was replaced by this one.
 
