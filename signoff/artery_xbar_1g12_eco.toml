@@ -96,6 +96,11 @@ from = ["u_apb.request", "u_config.acknowledge"]
 reason = "four-phase handshake between the APB block on pclk and the configuration bus on clk, each level through two flops"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_config.restart", "u_apb.restart_acknowledge"]
+reason = "four-phase handshake by which the configuration bus, after its reset, waits for the APB block to see the reset, each level through two flops"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.held_wdata", "u_apb.held_write", "u_apb.held_kind", "u_apb.held_addr"]
 reason = "held from the APB access until the acknowledge returns; the configuration bus takes them on the rise of its synchronized request"

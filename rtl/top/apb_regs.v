@@ -11,11 +11,13 @@ module apb_regs (
   input  wire [11:0] apb_paddr,
   input  wire [31:0] apb_pwdata,
   output wire        apb_pready,
-  output reg  [31:0] apb_prdata,
-  output reg         apb_pslverr,
+  output wire [31:0] apb_prdata,
+  output wire        apb_pslverr,
 
   output reg         request,
   input  wire        acknowledge,
+  input  wire        restart,
+  output reg         restart_acknowledge,
   output reg         held_write,
   output reg  [1:0]  held_kind,
   output reg  [6:0]  held_addr,
@@ -37,11 +39,18 @@ module apb_regs (
   localparam STATE_CROSS = 2'd3;
 
   wire acknowledge_sync;
+  wire restart_sync;
 
   sync_2ff u_acknowledge_sync (
     .clk (pclk),
     .d   (acknowledge),
     .q   (acknowledge_sync)
+  );
+
+  sync_2ff u_restart_sync (
+    .clk (pclk),
+    .d   (restart),
+    .q   (restart_sync)
   );
 
   // address decode
@@ -67,8 +76,6 @@ module apb_regs (
     pclk_read_data = 32'd0;
     if (is_id) begin
       pclk_read_data = ID_VALUE;
-    end else if (is_status) begin
-      pclk_read_data = {31'd0, fabric_reset_status};
     end else if (is_scratch) begin
       pclk_read_data = scratch;
     end
@@ -90,11 +97,42 @@ module apb_regs (
   reg [1:0]  state;
   reg        scratch_write;
   reg        pready_q;
+  reg [31:0] prdata_q;
+  reg        pslverr_q;
+  reg        status_reply;
+  reg        crossing_reply;
 
   // PREADY falls as soon as the synchronized presetn asserts. The register is
   // still held low by the reset when it releases, so the gate never passes
   // its rising edge.
   assign apb_pready = pready_q & reset_n;
+
+  // The state machine sees a fabric reset two or three pclk edges late. This
+  // one flop samples the reset status at every edge. STATUS reads it, and a
+  // clk-side access that completes while it is set ends with PSLVERR and
+  // data 0. Only the outputs read it, so it has a whole pclk cycle to settle.
+  reg status_sample;
+
+  always @(posedge pclk) begin
+    status_sample <= fabric_reset_status;
+  end
+
+  wire late_error = crossing_reply & status_sample;
+
+  assign apb_pslverr = pslverr_q | late_error;
+  assign apb_prdata = late_error ? 32'd0 : {prdata_q[31:1], status_reply ? status_sample : prdata_q[0]};
+
+  // the configuration bus takes no request after its reset until this side
+  // has seen the reset and answered its restart
+  wire crossing_blocked = restart_sync | restart_acknowledge;
+
+  always @(posedge pclk) begin
+    if (!reset_n) begin
+      restart_acknowledge <= 1'b0;
+    end else begin
+      restart_acknowledge <= restart_sync;
+    end
+  end
 
   // a transfer whose setup phase fell in the reset is taken up in its access phase
   wire transfer = apb_psel;
@@ -106,23 +144,26 @@ module apb_regs (
       scratch_write <= 1'b0;
       scratch <= 32'd0;
       pready_q <= 1'b0;
-      apb_prdata <= 32'd0;
-      apb_pslverr <= 1'b0;
+      prdata_q <= 32'd0;
+      pslverr_q <= 1'b0;
+      status_reply <= 1'b0;
+      crossing_reply <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE: begin
           if (transfer) begin
             if (refused | (clk_side & fabric_reset_seen)) begin
               pready_q <= 1'b1;
-              apb_pslverr <= 1'b1;
-              apb_prdata <= 32'd0;
+              pslverr_q <= 1'b1;
+              prdata_q <= 32'd0;
               state <= STATE_RESPOND;
             end else if (clk_side) begin
               state <= STATE_START;
             end else begin
               pready_q <= 1'b1;
-              apb_pslverr <= 1'b0;
-              apb_prdata <= apb_pwrite ? 32'd0 : pclk_read_data;
+              pslverr_q <= 1'b0;
+              prdata_q <= apb_pwrite ? 32'd0 : pclk_read_data;
+              status_reply <= ~apb_pwrite & is_status;
               scratch_write <= apb_pwrite & is_scratch;
               state <= STATE_RESPOND;
             end
@@ -134,32 +175,35 @@ module apb_regs (
           end
           scratch_write <= 1'b0;
           pready_q <= 1'b0;
-          apb_pslverr <= 1'b0;
+          pslverr_q <= 1'b0;
+          status_reply <= 1'b0;
+          crossing_reply <= 1'b0;
           state <= STATE_IDLE;
         end
         STATE_START: begin
           if (fabric_reset_seen) begin
             pready_q <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata <= 32'd0;
+            pslverr_q <= 1'b1;
+            prdata_q <= 32'd0;
             state <= STATE_RESPOND;
-          end else if (!acknowledge_sync) begin
+          end else if (!acknowledge_sync & !crossing_blocked) begin
             request <= 1'b1;
             state <= STATE_CROSS;
           end
         end
         default: begin
-          if (fabric_reset_seen) begin
+          if (fabric_reset_seen | restart_sync) begin
             request <= 1'b0;
             pready_q <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata <= 32'd0;
+            pslverr_q <= 1'b1;
+            prdata_q <= 32'd0;
             state <= STATE_RESPOND;
           end else if (acknowledge_sync) begin
             request <= 1'b0;
             pready_q <= 1'b1;
-            apb_pslverr <= 1'b0;
-            apb_prdata <= held_write ? 32'd0 : {4'd0, read_data};
+            pslverr_q <= 1'b0;
+            prdata_q <= held_write ? 32'd0 : {4'd0, read_data};
+            crossing_reply <= 1'b1;
             state <= STATE_RESPOND;
           end
         end

@@ -814,6 +814,8 @@ module artery_xbar (
 
   wire        crossing_request;
   wire        crossing_acknowledge;
+  wire        crossing_restart;
+  wire        crossing_restart_acknowledge;
   wire        held_write;
   wire [1:0]  held_kind;
   wire [6:0]  held_addr;
@@ -836,6 +838,8 @@ module artery_xbar (
     .apb_pslverr         (apb_pslverr),
     .request             (crossing_request),
     .acknowledge         (crossing_acknowledge),
+    .restart             (crossing_restart),
+    .restart_acknowledge (crossing_restart_acknowledge),
     .held_write          (held_write),
     .held_kind           (held_kind),
     .held_addr           (held_addr),
@@ -848,6 +852,8 @@ module artery_xbar (
     .reset_n         (core_reset_n),
     .request         (crossing_request),
     .acknowledge     (crossing_acknowledge),
+    .restart         (crossing_restart),
+    .restart_acknowledge (crossing_restart_acknowledge),
     .held_write      (held_write),
     .held_kind       (held_kind),
     .held_addr       (held_addr),

@@ -4,6 +4,8 @@ module config_bus (
 
   input  wire        request,
   output reg         acknowledge,
+  output reg         restart,
+  input  wire        restart_acknowledge,
   input  wire        held_write,
   input  wire [1:0]  held_kind,
   input  wire [6:0]  held_addr,
@@ -26,7 +28,13 @@ module config_bus (
   localparam STATE_SETTLE = 2'd2;
   localparam STATE_DONE = 2'd3;
 
+  localparam PHASE_CLEAR = 2'd0;
+  localparam PHASE_ASK = 2'd1;
+  localparam PHASE_RELEASE = 2'd2;
+  localparam PHASE_ARMED = 2'd3;
+
   wire request_sync;
+  wire restart_acknowledge_sync;
 
   sync_2ff u_request_sync (
     .clk (clk),
@@ -34,16 +42,49 @@ module config_bus (
     .q   (request_sync)
   );
 
-  // a request raised before this side's reset is never performed
-  reg armed;
+  sync_2ff u_restart_acknowledge_sync (
+    .clk (clk),
+    .d   (restart_acknowledge),
+    .q   (restart_acknowledge_sync)
+  );
+
+  // After its reset this side takes no request until the APB side has seen
+  // the reset. It raises restart once an earlier answer has cleared, waits
+  // for the answer with the request low, and arms once the answer has fallen.
+  // The APB side raises no request while it sees restart or its answer, so a
+  // request raised before the reset is never performed after it.
+  reg [1:0] phase;
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      armed <= 1'b0;
-    end else if (!request_sync) begin
-      armed <= 1'b1;
+      phase <= PHASE_CLEAR;
+      restart <= 1'b0;
+    end else begin
+      case (phase)
+        PHASE_CLEAR: begin
+          if (!restart_acknowledge_sync) begin
+            restart <= 1'b1;
+            phase <= PHASE_ASK;
+          end
+        end
+        PHASE_ASK: begin
+          if (restart_acknowledge_sync & !request_sync) begin
+            restart <= 1'b0;
+            phase <= PHASE_RELEASE;
+          end
+        end
+        PHASE_RELEASE: begin
+          if (!restart_acknowledge_sync) begin
+            phase <= PHASE_ARMED;
+          end
+        end
+        default: begin
+        end
+      endcase
     end
   end
+
+  wire armed = phase == PHASE_ARMED;
 
   reg [1:0] state;
   reg [1:0] settle_count;
@@ -57,7 +98,6 @@ module config_bus (
       acknowledge <= 1'b0;
       access_write <= 1'b0;
       access_kind <= KIND_REGION;
-      read_data <= 28'd0;
       cfg_we <= 1'b0;
       cfg_addr <= 7'd0;
       cfg_wdata <= 28'd0;
@@ -90,6 +130,7 @@ module config_bus (
             acknowledge <= 1'b1;
             state <= STATE_DONE;
           end
+          // no reset, so that the APB side can take them until it sees a reset
           case (access_kind)
             KIND_REGION: read_data <= table_read_data;
             KIND_AHB_UPPER: read_data <= {20'd0, ahb_upper};
