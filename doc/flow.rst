@@ -85,29 +85,32 @@ pins.
 Outline
 -------
 
-The outline is sized from the synthesized netlist at eight regions, with the
-clock gates that synthesis infers:
+The outline is sized from the synthesized netlist with its 32-entry B and
+read-burst queues, at the floorplan, after the scan flops are swapped in:
 
 =================================== ===============
 item                                value
 =================================== ===============
-cells                               28,204
-standard-cell area                  4,872.4 um2
+cells                               30,726
+standard-cell area                  5,253.1 um2
 macro area (LEF outlines)           766.1 um2
-core area at 56 % utilization       10,069 um2
-core (2:1, long axis north-south)   70.416 x 143.100 um
+core area at 56 % utilization       10,748.6 um2
+die at 56 % (2:1)                   75.47 x 150.94 um
 margin, core to die                 1.08 um
-die                                 72.576 x 145.260 um
+die                                 74.736 x 149.580 um
+core                                72.576 x 147.420 um
+utilization at the floorplan        56.3 %
 =================================== ===============
 
 The die width is a multiple of 0.432 um, which is eight placement sites and
-nine M5 tracks. The height is 538 rows of 0.27 um, so the ratio is 2.001. The
-floorplan stage reports the utilization of the present netlist at this
-outline, and the die that 56 % would need for it. The netlist above gave
-56.0 %. The present one, with the 32-entry B and read-burst queues, gives
-59.7 % (59.9 % at 893 ps), and the outline stays at the specification's cap. A first outline,
-sized at 16 regions (76.896 x 153.9 um), was 50.2 % full once the region count
-was set to eight, and was replaced by this one.
+nine M5 tracks, and the height is a whole number of 0.27 um rows. Both grids
+allow an exact 2:1 outline only every 2.16 um of width. The two nearest to
+56 %, 73.44 x 146.88 um and 75.6 x 151.2 um, start at 58.4 % and 55.0 %, outside
+the 55.5 % to 58 % that the targets allow. The die is therefore 173 steps wide
+and 554 rows high, a ratio of 2.001, and starts at 56.3 % (56.4 % at 893 ps,
+whose netlist has 5,270.3 um2 of cells). Its area, 11,179 um2, is within the
+specification's 11,431 um2. The floorplan stage reports the utilization of
+the present netlist and the die that 56 % would need for it.
 
 Macros
 ~~~~~~
@@ -118,10 +121,10 @@ left edge of the LEF outline, on M4.
 ======================= ======= ======= ================ =========================
 instance                macro   orient  lower left (um)  place
 ======================= ======= ======= ================ =========================
-``u_inbound``           128x64  MY      1.093, 60.480    west edge, middle band
-``u_outbound``          128x64  R0      63.105, 51.840   east edge, middle band
-``u_manager_ott``       32x46   MY      1.105, 114.480   west edge, outer band
-``u_subordinate_ott``   32x46   R0      65.409, 114.480  east edge, outer band
+``u_inbound``           128x64  MY      1.093, 62.640    west edge, middle band
+``u_outbound``          128x64  R0      65.265, 54.000   east edge, middle band
+``u_manager_ott``       32x46   MY      1.105, 118.800   west edge, outer band
+``u_subordinate_ott``   32x46   R0      67.569, 118.800  east edge, outer band
 ======================= ======= ======= ================ =========================
 
 Each burst buffer stands upright against a side of the core with its pins

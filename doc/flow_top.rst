@@ -28,8 +28,8 @@ setting             value     use
 The die is :math:`2 e + 4 w + 3 c` wide and :math:`2 (s + h) + H` high, with
 the end margin :math:`e`, the channel :math:`c`, the strip :math:`s`, the spine
 height :math:`H` and the slice outline :math:`w \times h`. The core equals the die. With the slice of
-the present netlist (72.576 x 145.26 um) the die is 307.584 x 340.2 um and the
-spine runs from y = 149.58 um to y = 190.62 um.
+the present netlist (74.736 x 149.58 um) the die is 316.224 x 348.84 um and the
+spine runs from y = 153.9 um to y = 194.94 um.
 
 The grid of 0.432 um is the least common multiple of the site width (0.054 um)
 and the M3 and M5 pitches (0.036 and 0.048 um). A slice whose origin lies on it

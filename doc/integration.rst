@@ -2,7 +2,7 @@ Artery-XBAR integration notes
 =============================
 
 Artery-XBAR is delivered to the SoC as one hard block, ``artery_xbar``, with
-an outline of 307.584 x 340.2 um. It contains eight placements of the hard
+an outline of 316.224 x 348.84 um. It contains eight placements of the hard
 partition ``port_slice`` (``u_slice0`` to ``u_slice7``) in two rows around an
 east-west spine, which holds the crossbar, the allocator, the AHB-Lite bridge
 and the APB register block. What is seen at the ports and registers is

@@ -1,7 +1,7 @@
 # outline
 set utilization 0.56
-set die_width 72.576
-set die_height 145.26
+set die_width 74.736
+set die_height 149.58
 set core_margin 1.08
 
 # macros: the manager-side table serves s_axi, whose pins are on the west half
