@@ -10,7 +10,7 @@ specification after the link and allocator changes of rows R21 to R24, and rows
 E1 to E7 from the review of the ECO revision's rules. Rows V1 to V6 are faults
 of the specification that verification found later: four mutants that survived
 sign-off's mutant check, a timing exception of the top and a bench check. Rows
-V7 to V10 are faults of the RTL that were seen at the ports, or follow from it,
+V7 to V11 are faults of the RTL that were seen at the ports, or follow from it,
 after release 1.1.
 
 .. list-table::
@@ -466,8 +466,21 @@ after release 1.1.
        the APB bus until ``presetn``.
      - serious
      - A ``sync_2ff`` on ``pclk`` follows the status synchronizer, and the
-       state machine and the gate read its output. STATUS still reads the
-       first synchronizer through its read-data flop.
-     - ``make reset-crossing`` and its bad copy; the STATUS read flop
-       ``u_apb.apb_prdata[0]`` is the one bit that takes the edge, and it
-       feeds only the port
+       state machine and the gate read its output. STATUS reads the first
+       synchronizer through one flop.
+     - ``make reset-crossing`` and its bad copy; the STATUS flop
+       ``u_apb.status_sample`` is the one bit that takes the edge, and it
+       feeds only the ports
+   * - V11
+     - With the state machine two ``pclk`` edges behind ``rst_n``, a short
+       fabric reset ended before the APB side saw it. A ``clk``-side write
+       raised in that time was performed after the reset and answered with
+       PSLVERR, and an acknowledge already on its way completed an access
+       that was waiting as ``rst_n`` fell with OKAY and cleared read data.
+     - serious
+     - The configuration bus stays disarmed after its reset until the APB
+       side answers its restart. A flop that samples the status synchronizer
+       at every edge turns a ``clk``-side completion into PSLVERR while it is
+       set, and the read data are kept through the reset.
+     - bench ``test=apb_reset_sweep`` (``rst_n`` falling at every ns across a
+       read and a write, for 4 and 60 ns)

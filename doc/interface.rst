@@ -148,7 +148,12 @@ An access completes with PSLVERR, and changes nothing, in these cases:
 * a write to ``ID`` or ``STATUS``;
 * an access to a ``clk``-side register while the fabric reset is seen (STATUS
   bit 0 is 1, and two more ``pclk`` cycles after it falls), or one that is
-  waiting when ``rst_n`` asserts.
+  waiting (``apb_pready`` still low) when ``rst_n`` asserts, however short the
+  reset.
+
+After a fabric reset the ``clk`` side takes no access until the APB side has
+seen the reset, at most eight ``pclk`` cycles after ``rst_n`` rises. A
+``clk``-side access in that time waits.
 
 A ``clk``-side write has taken effect in every decoder when the APB access
 completes. An address handshake at any port after that uses the new value. A

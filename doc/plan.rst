@@ -436,13 +436,25 @@ and lowers the request, and the ``clk`` side then lowers the acknowledge. The
 held address and data are not reset by ``presetn``, so a write that is crossing
 when ``presetn`` asserts is applied whole or not at all.
 
-The ``clk`` side ignores a request until it has seen the request low once
-since its own reset. A request that was raised before a fabric reset is
-therefore never performed after it. On the APB side a reset synchronizer of
-``rst_n`` in ``pclk`` asserts at once and feeds STATUS through its one read
-flop. The state machine and the held registers' clock gate read it only after
-two more flops on ``pclk``, because its assertion is asynchronous to ``pclk``,
-and then complete a waiting access with PSLVERR.
+After its own reset the ``clk`` side performs no request until the APB side
+has seen that reset. It waits for the APB side's restart acknowledge to be
+low, raises a restart signal, waits for the acknowledge to rise while the
+request is low, lowers the restart, and takes requests once the acknowledge
+has fallen again. The APB side raises no request while it sees the restart or
+its own acknowledge, and ends an access in flight with PSLVERR when the
+restart rises. A request that was raised before a fabric reset is therefore
+never performed after it, however short the reset. The ``clk`` side keeps its
+captured read data through its reset.
+
+On the APB side a reset synchronizer of ``rst_n`` in ``pclk`` asserts at once.
+The state machine and the held registers' clock gate read it only after two
+more flops on ``pclk``, because its assertion is asynchronous to ``pclk``, and
+then complete a waiting access with PSLVERR. That view comes two or three
+``pclk`` edges late, so one more flop samples the synchronizer at every edge.
+STATUS reads that flop, and a ``clk``-side access that completes while it is
+set ends with PSLVERR and read data 0, so every access that is waiting as
+``rst_n`` asserts ends with PSLVERR. The flop feeds only the output ports,
+which the requester samples a whole ``pclk`` cycle later.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
