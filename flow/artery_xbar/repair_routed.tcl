@@ -71,6 +71,88 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
     -droute_end_iter $route_iterations -output_drc $::env(FLOW_REPORTS)/repair_routed.drc -verbose 1
 
+# Hold cells added above were sized on the global routes' estimate, and some of them drive their
+# routed wires well above the limit of the first sizing (347 ps against 320 in Liberty, at
+# 893 ps). Their drivers are sized up against that limit, and their nets are routed again.
+extract_parasitics
+set routed_spef [file rootname $::env(FLOW_OUT)].routed.spef
+write_spef $routed_spef
+foreach corner $corners {
+    read_spef -corner [string tolower $corner] $routed_spef
+}
+set places [pin_places]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set late [upsize_slew_drivers $routed_slew_limit $::env(FLOW_REPORTS)/repair_routed.late_slew]
+puts "repair: $late drivers sized up for slew on the routed wires"
+
+# A hold cell has no stronger twin, so one that still drives its wire over the limit gets a
+# buffer ahead of its loads, placed beside it.
+report_check_types -max_slew -violators -digits 1 > $::env(FLOW_REPORTS)/repair_routed.late_slew
+set in [open $::env(FLOW_REPORTS)/repair_routed.late_slew]
+set lines [split [read $in] \n]
+close $in
+set weak {}
+foreach line $lines {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction == output"] {
+        if {[matches_any [get_property [get_cells -of_objects $driver] ref_name] $hold_cells]} {
+            dict set weak [get_full_name $driver] 1
+        }
+    }
+}
+set buffered 0
+foreach driver [dict keys $weak] {
+    set net [get_nets -of_objects [get_pins $driver]]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set cell [insert_buffer -buffer_cell $late_slew_buffer -load_pins $loads \
+        -buffer_name late_slew_buffer -net_name late_slew_net]
+    # beside the hold cell, so that the weak output sees a short wire
+    set inst [$block findInst [get_full_name $cell]]
+    lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $driver]]]] getLocation] x y
+    $inst setLocation $x $y
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                [$block findGroup [$region getName]] addInst $inst
+            }
+        }
+    }
+    incr buffered
+}
+puts "repair: $buffered buffers ahead of the loads of weak drivers"
+incr late $buffered
+if {$late > 0} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    set rerouted [unroute_changed_nets $places]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+    }
+    puts "repair: $rerouted nets routed again after sizing"
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
+        -droute_end_iter $route_iterations -output_drc $::env(FLOW_REPORTS)/repair_routed.drc -verbose 1
+}
+
 set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/repair_routed.antenna]
 set violations [router_markers $::env(FLOW_REPORTS)/repair_routed_check.drc]
 set faults [check_wiring]

@@ -114,6 +114,7 @@ set route_iterations 64
 # Sign-off's extraction gives each cut its resistance and this one none, so a long net that
 # changes layers often reads slower there: 351 ps on load_slew13666/A in t24, under 280 here.
 set routed_slew_limit 240
+set late_slew_buffer BUFx4_ASAP7_75t_R
 set routed_hold_margin 10
 set routed_setup_margin 25
 # Inputs whose hold this stage repairs; the others' is left to sign-off (repair_routed.tcl). The
