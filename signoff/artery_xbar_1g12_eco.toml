@@ -73,6 +73,12 @@ to = ["u_status_sync.stage1"]
 reason = "the status reset synchronizer's output falls at once as rst_n asserts, and passes two more flops on pclk before the APB block's state machine and clock gate read it"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_apb.status_sample"]
+reason = "STATUS and the completion of a clk-side access read the status reset synchronizer's output through this one flop at every pclk edge, so that an access waiting as rst_n asserts ends with PSLVERR; it feeds only apb_prdata and apb_pslverr, which the APB requester samples a pclk cycle later, and make reset-crossing holds it to that one bit"
+
+[[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
