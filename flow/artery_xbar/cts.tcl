@@ -51,6 +51,8 @@ puts $out "length_before_um $length_before"
 puts $out "length_after_um $length_after"
 close $out
 estimate_parasitics -placement
+port_delays_on_parasitics
+reserve_allocator_slack
 
 # slew and load, the scan enable tree included, then setup at the slow corner and hold at both,
 # hold with the library's hold cells (common procs.tcl)

@@ -1,6 +1,7 @@
 source $::env(FLOW_ROOT)/flow/artery_xbar/load.tcl
 source $::env(FLOW_ROOT)/flow/common/procs.tcl
 source $::env(FLOW_ROOT)/flow/artery_xbar/settings.tcl
+source $::env(FLOW_ROOT)/flow/artery_xbar/procs.tcl
 
 suppress_message STA 3793
 
@@ -58,6 +59,7 @@ write_verilog -remove_cells $fill_cells $::env(FLOW_NETLIST)
 
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
+port_delays_on_parasitics
 report_stage final extracted
 report_wire_length -summary > $::env(FLOW_REPORTS)/final.wires
 write_summary $::env(FLOW_REPORTS)/final.summary

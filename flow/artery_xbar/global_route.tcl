@@ -20,6 +20,8 @@ report_stage global_route_initial global_routing
 # nets over the slices against crosstalk (about 4,400 buffers), but without it the routed
 # test_mode net to the slices broke the slew limit by up to 414 ps.
 global_route -start_incremental
+estimate_parasitics -global_routing
+port_delays_on_parasitics
 puts "global route: allocator reserve on [reserve_allocator_slack] clock pins"
 repair_slew_and_load
 

@@ -282,6 +282,16 @@ proc reserve_allocator_slack {} {
     return [llength $clock_pins]
 }
 
+# The port delays count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read. Read with the database alone, it picked a bridge register that the wires put
+# about 100 ps ahead of the mean at SS, so the flow took port data 100 ps early against sign-off:
+# input hold was repaired that much too far and input setup read that much too good (893 ps top,
+# p5_s_axi_rready -51.6 ps at sign-off). Once a stage has its parasitics, the SDC is read again.
+proc port_delays_on_parasitics {} {
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
+
 proc release_allocator_slack {} {
     unset_clock_uncertainty -setup [get_pins [lmap pattern $::allocator_patterns {string cat $pattern /CLK}]]
 }

@@ -18,6 +18,7 @@ write_spef $spef
 foreach corner $corners {
     read_spef -corner [string tolower $corner] $spef
 }
+port_delays_on_parasitics
 report_stage repair_routed_initial extracted
 set places [pin_places]
 
@@ -34,19 +35,18 @@ set allowed [expr {$port_register_share * [get_property [get_clocks clk] period]
 set settled [settle_port_registers $port_register_ports $allowed $::env(FLOW_REPORTS)/repair_routed.port_registers]
 puts "repair: $settled port register clock buffers taken out"
 
-# The port delays count from the mean clock arrival, which this session and sign-off place
-# differently (65 ps apart at SS in run t16), so hold from the ports is left to sign-off. This
-# extraction also reads the clock trunks with up to 7% less capacitance than sign-off's: the same
-# timer on t21 gave the worst hold at FF as +9.6 ps here and +1.5 ps with sign-off's parasitics,
-# and the hold margin covers that. The scan inputs are the exception: they carry data only in
-# shift, with hundreds of ps of setup to spare, and flat timing, whose mean arrival takes in the
-# slices' registers, read scan_in[33] into g_input[2]'s queue at -2.9 ps at FF (t30), where
-# sign-off with the slice abstract read +1.7 ps. Their hold is repaired here, and this session's
-# short reading of port paths gives them about 25 ps more in hand at FF. The AHB-Lite inputs are
-# repaired here too, as far as their setup allows: release 1.0 (run t32) ended this stage with
-# ahb_hready through one AND4 into the enable of the bridge's address clock gate at -1.8 ps at
-# FF, whose clock arrives 39 ps after the mean, while sign-off read the path as met. The settings
-# list the inputs that are repaired here (routed_hold_inputs).
+# The port delays count from the mean clock arrival, which this session and sign-off still place a
+# few ps apart on the same wires (7 ps on an input path of the 893 ps top at SS), so hold from the
+# ports is left to sign-off. This extraction also reads the clock trunks with up to 7% less
+# capacitance than sign-off's: the same timer on t21 gave the worst hold at FF as +9.6 ps here and
+# +1.5 ps with sign-off's parasitics, and the hold margin covers that. The scan inputs are the
+# exception: they carry data only in shift, with hundreds of ps of setup to spare, and flat timing,
+# whose mean arrival takes in the slices' registers, read scan_in[33] into g_input[2]'s queue at
+# -2.9 ps at FF (t30), where sign-off with the slice abstract read +1.7 ps. Their hold is repaired
+# here. The AHB-Lite inputs are repaired here too, as far as their setup allows: release 1.0 (run t32)
+# ended this stage with ahb_hready through one AND4 into the enable of the bridge's address clock
+# gate at -1.8 ps at FF, whose clock arrives 39 ps after the mean, while sign-off read the path as
+# met. The settings list the inputs that are repaired here (routed_hold_inputs).
 set hold_left_to_signoff {}
 foreach port [all_inputs] {
     if {![matches_any [get_full_name $port] $routed_hold_inputs]} {
