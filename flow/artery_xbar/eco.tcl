@@ -37,6 +37,7 @@ proc register_qn {name} {
 foreach corner $corners {
     read_spef -corner [string tolower $corner] [file rootname $::env(FLOW_IN)].spef
 }
+port_delays_on_parasitics
 
 set original_insts {}
 foreach inst [$block getInsts] {
@@ -744,6 +745,34 @@ foreach flop $urgent_registers bit {0 1 2 3 4} {
 lassign [$settle_flop getLocation] x y
 [$block findInst eco_urgent_settle_next] setLocation $x $y
 [[$block findInst eco_urgent_settle_next] findITerm B] connect [nearest_net $reset_n_nets $x $y]
+
+# The URGENT flops stand about 130 um from the decoders in the middle of the arbiters. From the
+# flop alone that wire reached eco_port_n_3/A at 397.9 ps of slew at SS (893 ps top), so a
+# buffer halfway takes the far loads of each flop whose loads lie further off than this.
+set repeat_distance [ord::microns_to_dbu 60]
+foreach flop $urgent_registers bit {0 1 2 3 4} {
+    set qn [lindex $urgent_qn $bit]
+    set xs {}
+    set ys {}
+    foreach iterm [$qn getITerms] {
+        if {[$iterm isInputSignal] && ![string match eco_urgent_mux_* [[$iterm getInst] getName]]} {
+            lassign [[$iterm getInst] getLocation] px py
+            lappend xs $px
+            lappend ys $py
+        }
+    }
+    lassign [$flop getLocation] x y
+    set middle_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set middle_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    if {hypot($middle_x - $x, $middle_y - $y) < $repeat_distance} {
+        continue
+    }
+    set repeated [cell BUFx4 urgent_repeat_$bit centre A $qn Y urgent_repeat_$bit]
+    move_loads $qn $repeated [list eco_urgent_mux_$bit eco_urgent_repeat_$bit]
+    set repeater [[driver_of $repeated] getInst]
+    $repeater setLocation [expr {($x + $middle_x) / 2}] [expr {($y + $middle_y) / 2}]
+    $repeater setPlacementStatus PLACED
+}
 
 # The settle state's read enable sits among the configuration bus's state flops. Taken from
 # core_reset_n itself, it loaded that flop's net with a long wire (486 ps of slew at SS, run e50).
