@@ -337,8 +337,12 @@ at a time, until the leaf's port registers come within 20 ps of the mean at
 SS. The last buffer of such a chain drives up to 32 clock pins, which a
 ``BUFx2`` left at 81.6 ps of slew at TT (t28), over the 60 ps limit.
 
-The constraints are read again once the tree stands, so that the port delays
-count from the mean arrival. Repair then fixes slew and load (ports under case
+The constraints are read again once the tree stands and the wires are
+estimated, so that the port delays count from the register nearest the mean
+arrival on those wires, as sign-off's do on its own. Read on the database
+alone, they picked a bridge register that the wires put about 100 ps ahead of
+the mean at SS, and the flow took port data that much early. Every later stage
+reads the constraints again once it has its parasitics. Repair then fixes slew and load (ports under case
 analysis included, which gives ``scan_en`` and ``test_mode`` their buffer
 trees), setup at SS with the 80 ps reserve, and hold at SS and FF with 10 ps
 in hand. The stage stops if a net of the ``scan_en`` tree drives more than
@@ -350,11 +354,9 @@ with every other fractional drive. ``repair_hold`` (``flow/common/procs.tcl``)
 frees them for the hold call alone, and holds every buffer that hold repair
 did not add as it is during the call, because the repair also resizes buffers
 in place and, left free, turned port buffers into ``HB1xp67`` driving 10 fF.
-The output ports' hold is left to sign-off (``routed_hold_outputs`` is empty):
-the port budgets count from the mean clock arrival, which sign-off places about
-40 ps earlier at FF than the flow, so the flow reads the outputs' hold that
-much short. Repaired here, the outputs took 6,606 hold buffers in release 1.1
-(t42), and sign-off still read the closest output 73.5 ps clear.
+The output ports' hold is left to sign-off (``routed_hold_outputs`` is empty).
+Repaired here, the outputs took 6,606 hold buffers in release 1.1 (t42), and
+sign-off still read the closest output 73.5 ps clear.
 
 The scan chains need no stage of their own for hold. In the functional
 constraints ``scan_en`` is 0, but the timer still checks hold at every scan
@@ -393,15 +395,21 @@ tree's estimate before routing puts the bridge's gated address branch 60 to
 for the urgent-port change. Hold is repaired with
 10 ps in hand, except on paths from the ports other than the inputs of
 ``routed_hold_inputs`` (the scan and AHB-Lite inputs) and on paths to the
-output ports, and setup with 25 ps in hand.
-The flow's extraction puts the top's mean clock arrival about 65 ps earlier
-than sign-off's, and the port delays count from it, so the flow reads port
-paths short for hold and long for setup. The scan inputs carry data only in
-shift and have hundreds of ps of setup to spare, so their hold is repaired
-here all the same, and the short reading gives them margin: flat timing, whose
-mean takes in the slices' registers, read ``scan_in[33]`` at -2.9 ps at FF
-before (t30) and +6.4 ps after (t31). The stage routes the nets whose pins
-changed or moved again and stops on any router marker. The final stage places
+output ports, and setup with 25 ps in hand. On the same extraction the flow
+and sign-off read an input path within 7 ps of each other (893 ps top,
+``p5_s_axi_rready``: -44.6 and -51.6 ps at SS, +56.8 and +60.7 ps at FF).
+
+A slice's AXI inputs count from the mean, and its clock from the alignment of
+its earliest registers, so they can still come short at SS (``u_slice2``'s
+``s_axi_wvalid`` at -1.5 ps on the 893 ps top). A slice whose AXI inputs read
+under 10 ps gets one more alignment buffer beside the last, and another if
+needed, as long as every path into it keeps the 10 ps hold margin and every
+path out of it 10 ps of setup. The stage routes the nets whose pins changed or
+moved again and stops on any router marker. It then extracts once more: hold
+cells that it added on the global routes' estimate can drive their routed
+wires past the 240 ps of the first sizing (347 ps at 893 ps), so their drivers
+are sized up, a ``BUFx4`` goes beside each hold cell that still is, and the
+changed nets are routed again. The final stage places
 decaps and fillers, runs the router's checker and the wiring check, and
 writes the DEF and the netlist.
 

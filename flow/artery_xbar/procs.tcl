@@ -292,6 +292,18 @@ proc port_delays_on_parasitics {} {
     set_propagated_clock [all_clocks]
 }
 
+# the worst of a slack property over pins, unconstrained pins left out
+proc worst_pin_slack {pins property} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
 proc release_allocator_slack {} {
     unset_clock_uncertainty -setup [get_pins [lmap pattern $::allocator_patterns {string cat $pattern /CLK}]]
 }

@@ -57,6 +57,54 @@ set_false_path -hold -from $hold_left_to_signoff
 set_false_path -hold -to [hold_left_to_signoff]
 repair_hold -hold_margin $routed_hold_margin -few_cells -skip_last_gasp
 repair_timing -setup -setup_margin $routed_setup_margin -few_cells -skip_last_gasp
+
+# A slice's AXI inputs count from the ports at the mean, and its clock from the alignment of its
+# earliest registers, which left s_axi_wvalid of u_slice2 at -1.5 ps at SS on the 893 ps top. A
+# slice whose AXI inputs still come short here gets one more alignment buffer at a time, as long as
+# every path into the slice keeps the hold margin and every path out of it the setup margin.
+foreach slice [instances_of port_slice 8] {
+    set name [$slice getName]
+
+    # the step is the delay of the alignment buffer that drives the slice's clock pin now
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/clk]] -filter "direction == output"]
+    set step 0
+    if {[string match ${name}_clock* [get_full_name [get_cells -of_objects $driver]]]} {
+        set buffer [get_full_name [get_cells -of_objects $driver]]
+        set step [expr {[get_property [get_pins $buffer/Y] arrival_max_rise] - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+    }
+    set axi [get_pins -quiet "$name/s_axi_* $name/m_axi_*" -filter "direction == input"]
+    set inputs {}
+    foreach pin [get_pins -quiet $name/* -filter "direction == input"] {
+        if {[get_full_name $pin] ne "$name/clk"} {
+            lappend inputs $pin
+        }
+    }
+    set outputs [get_pins -quiet $name/* -filter "direction == output"]
+    for {set added 0} {$added < 2 && $step > 0} {incr added} {
+        set setup [worst_pin_slack $axi slack_max]
+        if {$setup >= $slice_input_setup_margin
+            || [worst_pin_slack $inputs slack_min] - $step < $routed_hold_margin
+            || [worst_pin_slack $outputs slack_max] - $step < $slice_input_setup_margin} {
+            break
+        }
+        set cell [insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $name/clk] \
+            -buffer_name ${name}_clock -net_name ${name}_clock]
+
+        # beside the buffer that drove the pin, as the chain's other buffers are
+        set inst [$block findInst [get_full_name $cell]]
+        lassign [[$block findInst $buffer] getLocation] x y
+        $inst setLocation $x $y
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    [$block findGroup [$region getName]] addInst $inst
+                }
+            }
+        }
+        puts [format "repair: %s clock later by one buffer, its AXI inputs at %.1f ps" $name $setup]
+    }
+}
+
 detailed_placement
 global_route -end_incremental
 # the guides of this stage's nets, for the urgent-port change: the settled port registers'

@@ -71,6 +71,8 @@ set slice_clock_buffer BUFx2_ASAP7_75t_L
 # come from ports timed at the mean with a minimum delay of 0, and must hold against the slice's
 # longer, late-derated clock path.
 set slice_clock_lead 25
+# a slice's AXI inputs that read under this at SS after routing get its clock later (repair_routed.tcl)
+set slice_input_setup_margin 10
 
 # registers at the AHB-Lite ports are clocked within this much of the mean, against the
 # specification's 5% of the period
