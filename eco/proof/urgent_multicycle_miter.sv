@@ -11,6 +11,7 @@ module urgent_multicycle_miter (
   input  wire        reset_n,
 
   input  wire        request,
+  input  wire        restart_acknowledge,
   input  wire        held_write,
   input  wire [1:0]  held_kind,
   input  wire [6:0]  held_addr,
@@ -27,6 +28,7 @@ module urgent_multicycle_miter (
 );
 
   wire        a_ack, b_ack;
+  wire        a_restart, b_restart;
   wire [27:0] a_read, b_read;
   wire        a_we, b_we;
   wire [6:0]  a_addr, b_addr;
@@ -37,6 +39,7 @@ module urgent_multicycle_miter (
 
   config_bus a_config (
     .clk (clk), .reset_n (reset_n), .request (request), .acknowledge (a_ack),
+    .restart (a_restart), .restart_acknowledge (restart_acknowledge),
     .held_write (held_write), .held_kind (held_kind), .held_addr (held_addr), .held_wdata (held_wdata),
     .read_data (a_read), .cfg_we (a_we), .cfg_addr (a_addr), .cfg_wdata (a_wdata),
     .table_read_data (table_read_data), .ahb_upper (a_upper), .urgent (a_urgent), .urgent_settle (a_settle)
@@ -45,6 +48,7 @@ module urgent_multicycle_miter (
   config_bus_seen b_config (
     .urgent_any (urgent_any),
     .clk (clk), .reset_n (reset_n), .request (request), .acknowledge (b_ack),
+    .restart (b_restart), .restart_acknowledge (restart_acknowledge),
     .held_write (held_write), .held_kind (held_kind), .held_addr (held_addr), .held_wdata (held_wdata),
     .read_data (b_read), .cfg_we (b_we), .cfg_addr (b_addr), .cfg_wdata (b_wdata),
     .table_read_data (table_read_data), .ahb_upper (b_upper), .urgent (b_urgent), .urgent_settle (b_settle)
@@ -99,6 +103,7 @@ module urgent_multicycle_miter (
       assert (a_winner == b_winner);
       assert (a_granted == b_granted);
       assert (a_ack == b_ack);
+      assert (a_restart == b_restart);
       assert (a_we == b_we);
       assert (a_addr == b_addr);
       assert (a_wdata == b_wdata);
