@@ -403,12 +403,14 @@ A slice's AXI inputs count from the mean, and its clock from the alignment of
 its earliest registers, so they can still come short at SS (``u_slice2``'s
 ``s_axi_wvalid`` at -1.5 ps on the 893 ps top). A slice whose AXI inputs read
 under 10 ps gets one more alignment buffer beside the last, and another if
-needed, as long as every path into it keeps the 10 ps hold margin and every
-path out of it 10 ps of setup. The stage routes the nets whose pins changed or
+needed, as long as every path into it keeps the 10 ps hold margin (against the
+buffer's delay at FF) and every path out of it 10 ps of setup (against its
+delay at SS). The stage routes the nets whose pins changed or
 moved again and stops on any router marker. It then extracts once more: hold
 cells that it added on the global routes' estimate can drive their routed
 wires past the 240 ps of the first sizing (347 ps at 893 ps), so their drivers
-are sized up, a ``BUFx4`` goes beside each hold cell that still is, and the
+are sized up, a ``BUFx4`` goes beside each hold cell that still is, hold is
+repaired once more where those changes took a path under its margin, and the
 changed nets are routed again. The final stage places
 decaps and fillers, runs the router's checker and the wiring check, and
 writes the DEF and the netlist.

@@ -65,12 +65,15 @@ repair_timing -setup -setup_margin $routed_setup_margin -few_cells -skip_last_ga
 foreach slice [instances_of port_slice 8] {
     set name [$slice getName]
 
-    # the step is the delay of the alignment buffer that drives the slice's clock pin now
+    # The step is the delay of the alignment buffer that drives the slice's clock pin now, late
+    # for setup and early for hold.
     set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/clk]] -filter "direction == output"]
     set step 0
+    set early_step 0
     if {[string match ${name}_clock* [get_full_name [get_cells -of_objects $driver]]]} {
         set buffer [get_full_name [get_cells -of_objects $driver]]
         set step [expr {[get_property [get_pins $buffer/Y] arrival_max_rise] - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+        set early_step [expr {[get_property [get_pins $buffer/Y] arrival_min_rise] - [get_property [get_pins $buffer/A] arrival_min_rise]}]
     }
     set axi [get_pins -quiet "$name/s_axi_* $name/m_axi_*" -filter "direction == input"]
     set inputs {}
@@ -83,7 +86,7 @@ foreach slice [instances_of port_slice 8] {
     for {set added 0} {$added < 2 && $step > 0} {incr added} {
         set setup [worst_pin_slack $axi slack_max]
         if {$setup >= $slice_input_setup_margin
-            || [worst_pin_slack $inputs slack_min] - $step < $routed_hold_margin
+            || [worst_pin_slack $inputs slack_min] - $early_step < $routed_hold_margin
             || [worst_pin_slack $outputs slack_max] - $step < $slice_input_setup_margin} {
             break
         }
@@ -177,6 +180,15 @@ foreach driver [dict keys $weak] {
 }
 puts "repair: $buffered buffers ahead of the loads of weak drivers"
 incr late $buffered
+
+# Those changes can take a hold path under its margin again (893 ps top: u_slice1/lo_data[3]
+# into g_input[1]'s response queue at +5.2 ps here, +0.7 ps at sign-off).
+if {$late > 0} {
+    set before [llength [$block getInsts]]
+    repair_hold -hold_margin $routed_hold_margin -few_cells -skip_last_gasp
+    set held [expr {[llength [$block getInsts]] - $before}]
+    puts "repair: $held hold buffers on the routed wires"
+}
 if {$late > 0} {
     global_route -start_incremental
     detailed_placement
