@@ -378,18 +378,17 @@ Open items
 ----------
 
 Main after release 1.1 holds the hold buffer recovery for release 1.2
-(``runs/hold_recovery.rst``), which is not cut, and four mends of the RTL
-(``runs/rtl_mends.rst``). Both levels and both revisions give SIGNOFF PASS at
-each period on the mended RTL (s35, t56 and e51 at 943 ps, g14, g15 and g16 at
-893 ps), and ``signoff/pending`` is empty. One target is missed: the
-partition's outline is the specification's cap of 10,543 um2, sized at 56%
-from the first synthesis, and the mended netlist, with 707 more registers for
-the 32-entry B and read-burst queues, starts at 59.7% (59.9% at 893 ps)
-against the target check's 55.5% to 58%. The grade's partition closes hold
-with 0.04 ps to spare at FF (g14). The top's output ports' hold is left to
-sign-off, whose reference register for the port budgets sits about 40 ps
-earlier at FF than the flow's; an SoC that times those outputs against another
-reference must check them again.
+(``runs/hold_recovery.rst``), which is not cut, four mends of the RTL
+(``runs/rtl_mends.rst``), and the APB block's restart after a fabric reset
+with the partition's outline sized again for the mended netlist
+(``runs/reset_view_outline.rst``). Both levels and both revisions give
+SIGNOFF PASS at 943 ps (s36, t58 and e53), with every target met. At 893 ps
+the partition passes (g17), and the top and its revision (g18, g19) pass every
+check but ``levels``, because the partition's GDS was written again after g17;
+the grade is not signed off on this layout, and its post steps were not run.
+The grade's top closes with 3.8 ps of setup and 3.6 ps of hold. The top's output ports' hold is
+left to sign-off; an SoC that times those outputs against another reference
+register than the one nearest the mean clock arrival must check them again.
 
 Release 1.1 (commit 765afcb, the
 1.12 GHz grade beside the 943 ps build) was built and signed off from a clean

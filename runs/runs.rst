@@ -1181,3 +1181,80 @@ keep it.
      - +288
      - 6,123.2
      - :doc:`rtl_mends`
+   * - s36
+     - port_slice
+     - outline 74.736 x 149.58 um, --record: SIGNOFF PASS
+     - +27.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 38,469
+     - 6,771.1
+     - :doc:`reset_view_outline`
+   * - t57
+     - artery_xbar
+     - APB restart handshake: stopped after FAIL (crossings, u_apb.status_sample unlisted)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
+     - :doc:`reset_view_outline`
+   * - t58
+     - artery_xbar
+     - constraints read on parasitics, --record: SIGNOFF PASS
+     - +26.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 40,009
+     - 5,965.7
+     - :doc:`reset_view_outline`
+   * - e53
+     - artery_xbar, urgent-port revision
+     - on t58, --record: SIGNOFF PASS
+     - +28.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - +295
+     - 6,005.2
+     - :doc:`reset_view_outline`
+   * - g17
+     - port_slice, 893 ps grade
+     - outline 74.736 x 149.58 um, --record: SIGNOFF PASS
+     - +12.0
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 38,463
+     - 6,846.3
+     - :doc:`reset_view_outline`
+   * - g18
+     - artery_xbar, 893 ps grade
+     - --record: SIGNOFF FAIL (levels: partition GDS written again after g17)
+     - +3.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 43,572
+     - 6,370.7
+     - :doc:`reset_view_outline`
+   * - g19
+     - artery_xbar, urgent-port revision, 893 ps grade
+     - on g18, --record: SIGNOFF FAIL (levels)
+     - +2.6
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - +293
+     - 6,410.2
+     - :doc:`reset_view_outline`
