@@ -13,7 +13,8 @@ TB_INCLUDES := -Irtl
 # one entry per run, spaces inside an entry written as commas
 BENCH_RUNS := +test=workload +test=latency +test=random,+seed=1 +test=random,+seed=2 +test=random,+seed=3 \
               +test=errors +test=ordering +test=stress +test=tables +test=ahb_apb +test=resets \
-              +test=turns +test=bready_hold +test=read_depth +test=region_reset +test=apb_reset_sweep
+              +test=turns +test=bready_hold +test=read_depth +test=region_reset +test=apb_reset_sweep \
+              +test=apb_restart_pulses +test=apb_restart_bound
 
 TB_BINARY := $(TB_BUILD)/verilator/V$(TB_TOP)
 
