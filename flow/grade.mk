@@ -1,6 +1,8 @@
 # The 1.12 GHz grade (893 ps, doc/plan.rst, section Speed grade 1.12 GHz): a copy of the source
 # tree with the fabric period set for the grade by scripts/grade_tree.py, built by the copy's own
 # make in build/1g12, so that the release's build and its 943 ps files stay as they are.
+# The copy keeps the files' times, so that copying the tree again rebuilds no stage whose
+# inputs are unchanged (a rebuilt partition GDS would need its sign-off again).
 
 GRADE_1G12 := $(BUILD)/1g12
 GRADE_1G12_SRC := $(GRADE_1G12)/src
@@ -21,7 +23,7 @@ $(GRADE_1G12_SRC)/graded: $(GRADE_1G12)/keys/src scripts/grade_tree.py
 	@echo "grade 1g12: copy of the source tree at $(GRADE_1G12_PS) ps"
 	@rm -rf $(GRADE_1G12_SRC)
 	@mkdir -p $(GRADE_1G12_SRC)
-	@cp -R $(GRADE_TREE) $(GRADE_1G12_SRC)
+	@cp -R --preserve=timestamps $(GRADE_TREE) $(GRADE_1G12_SRC)
 	@scripts/grade_tree.py $(GRADE_1G12_SRC) $(GRADE_1G12_PS)
 	@touch $@
 
