@@ -10,7 +10,7 @@ specification after the link and allocator changes of rows R21 to R24, and rows
 E1 to E7 from the review of the ECO revision's rules. Rows V1 to V6 are faults
 of the specification that verification found later: four mutants that survived
 sign-off's mutant check, a timing exception of the top and a bench check. Rows
-V7 to V11 are faults of the RTL that were seen at the ports, or follow from it,
+V7 to V12 are faults of the RTL that were seen at the ports, or follow from it,
 after release 1.1.
 
 .. list-table::
@@ -484,3 +484,18 @@ after release 1.1.
        set, and the read data are kept through the reset.
      - bench ``test=apb_reset_sweep`` (``rst_n`` falling at every ns across a
        read and a write, for 4 and 60 ns)
+   * - V12
+     - A second ``rst_n`` pulse during the restart that followed the first
+       let the APB side stop waiting before the restart after it had begun.
+       A write set up once the reset was no longer seen completed with
+       PSLVERR and was not applied, and the stated bound of eight ``pclk``
+       cycles held neither there nor when ``presetn`` rose after ``rst_n``.
+     - serious
+     - The restart stays high from the bus's reset until the APB side's
+       acknowledge has been low and then high. The acknowledge is low while
+       the APB side sees the fabric reset or is in its own reset. The bound
+       is 9 ``pclk`` cycles after the later of the two rises.
+     - bench ``test=apb_restart_pulses`` (two pulses, the second falling
+       every 250 ps from 14 to 36 ns after the first ends) and
+       ``test=apb_restart_bound`` (``presetn`` released 0 to 40 cycles after
+       ``rst_n``, and single pulses)

@@ -151,9 +151,11 @@ An access completes with PSLVERR, and changes nothing, in these cases:
   waiting (``apb_pready`` still low) when ``rst_n`` asserts, however short the
   reset.
 
-After a fabric reset the ``clk`` side takes no access until the APB side has
-seen the reset, at most eight ``pclk`` cycles after ``rst_n`` rises. A
-``clk``-side access in that time waits.
+After a fabric reset the ``clk`` side takes no access until it has restarted
+with the APB side. That ends at most 9 ``pclk`` cycles after ``rst_n`` rises,
+or after ``presetn`` rises where that is later, however many pulses of
+``rst_n`` came before. A ``clk``-side access set up in that time waits, and
+PREADY is sampled high at most 15 ``pclk`` cycles after that rise.
 
 A ``clk``-side write has taken effect in every decoder when the APB access
 completes. An address handshake at any port after that uses the new value. A

@@ -436,15 +436,29 @@ and lowers the request, and the ``clk`` side then lowers the acknowledge. The
 held address and data are not reset by ``presetn``, so a write that is crossing
 when ``presetn`` asserts is applied whole or not at all.
 
-After its own reset the ``clk`` side performs no request until the APB side
-has seen that reset. It waits for the APB side's restart acknowledge to be
-low, raises a restart signal, waits for the acknowledge to rise while the
-request is low, lowers the restart, and takes requests once the acknowledge
-has fallen again. The APB side raises no request while it sees the restart or
-its own acknowledge, and ends an access in flight with PSLVERR when the
-restart rises. A request that was raised before a fabric reset is therefore
-never performed after it, however short the reset. The ``clk`` side keeps its
-captured read data through its reset.
+After its own reset the ``clk`` side performs no request until it has
+restarted with the APB side. It holds a restart signal high from its reset,
+waits for the APB side's restart acknowledge to be low and then high while the
+request is low, and then lowers the restart and takes requests. The APB side
+holds the acknowledge low while it sees the fabric reset and while ``presetn``
+holds it in reset, and raises no request while the acknowledge is low or it
+sees the restart. It ends an access in flight with PSLVERR when it sees the
+reset or the restart. The acknowledge therefore falls after every fabric reset
+before the ``clk`` side can arm, and it falls at the same edge as the APB side
+drops a request raised before the reset, so that request is never performed
+after it. Pulses of ``rst_n`` that come close together only repeat the wait.
+The ``clk`` side keeps its captured read data through its reset.
+
+The restart ends at most 9 ``pclk`` cycles after ``rst_n`` rises. The APB side
+stops seeing the reset at the fourth ``pclk`` edge after the rise (the fifth
+where the release of its synchronizer resolves late), and raises the
+acknowledge at the next edge. The ``clk`` side, out of reset within four
+``clk`` cycles of the rise, lowers the restart within four ``clk`` cycles of the
+acknowledge, and that passes two ``pclk`` flops. A waiting access raises its
+request at the next edge, the ninth at the latest, and completes four ``pclk``
+cycles later, as it would without a reset. Where ``presetn`` rises later, the
+APB side leaves its reset at the second or third edge after it and raises the
+acknowledge at the next, and the request follows three edges later.
 
 On the APB side a reset synchronizer of ``rst_n`` in ``pclk`` asserts at once.
 The state machine and the held registers' clock gate read it only after two

@@ -122,17 +122,19 @@ module apb_regs (
   assign apb_pslverr = pslverr_q | late_error;
   assign apb_prdata = late_error ? 32'd0 : {prdata_q[31:1], status_reply ? status_sample : prdata_q[0]};
 
-  // the configuration bus takes no request after its reset until this side
-  // has seen the reset and answered its restart
-  wire crossing_blocked = restart_sync | restart_acknowledge;
-
+  // The configuration bus holds restart high from its reset until it has
+  // seen this acknowledge low and then high. The acknowledge is low while
+  // this side sees a fabric reset or is in its own reset, so a request raised
+  // before a fabric reset has been dropped by the time the bus takes any.
   always @(posedge pclk) begin
     if (!reset_n) begin
       restart_acknowledge <= 1'b0;
     end else begin
-      restart_acknowledge <= restart_sync;
+      restart_acknowledge <= ~fabric_reset_seen;
     end
   end
+
+  wire crossing_blocked = restart_sync | ~restart_acknowledge;
 
   // a transfer whose setup phase fell in the reset is taken up in its access phase
   wire transfer = apb_psel;

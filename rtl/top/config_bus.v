@@ -30,8 +30,7 @@ module config_bus (
 
   localparam PHASE_CLEAR = 2'd0;
   localparam PHASE_ASK = 2'd1;
-  localparam PHASE_RELEASE = 2'd2;
-  localparam PHASE_ARMED = 2'd3;
+  localparam PHASE_ARMED = 2'd2;
 
   wire request_sync;
   wire restart_acknowledge_sync;
@@ -49,32 +48,26 @@ module config_bus (
   );
 
   // After its reset this side takes no request until the APB side has seen
-  // the reset. It raises restart once an earlier answer has cleared, waits
-  // for the answer with the request low, and arms once the answer has fallen.
-  // The APB side raises no request while it sees restart or its answer, so a
-  // request raised before the reset is never performed after it.
+  // the reset. Restart stays high until the acknowledge has been low, and has
+  // then risen while the request is low. The APB side holds the acknowledge
+  // low while it sees the reset and raises no request while it sees restart,
+  // so a request raised before the reset is never performed after it.
   reg [1:0] phase;
 
   always @(posedge clk) begin
     if (!reset_n) begin
       phase <= PHASE_CLEAR;
-      restart <= 1'b0;
+      restart <= 1'b1;
     end else begin
       case (phase)
         PHASE_CLEAR: begin
           if (!restart_acknowledge_sync) begin
-            restart <= 1'b1;
             phase <= PHASE_ASK;
           end
         end
         PHASE_ASK: begin
           if (restart_acknowledge_sync & !request_sync) begin
             restart <= 1'b0;
-            phase <= PHASE_RELEASE;
-          end
-        end
-        PHASE_RELEASE: begin
-          if (!restart_acknowledge_sync) begin
             phase <= PHASE_ARMED;
           end
         end
