@@ -124,72 +124,80 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # Hold cells added above were sized on the global routes' estimate, and some of them drive their
 # routed wires well above the limit of the first sizing (347 ps against 320 in Liberty, at
-# 893 ps). Their drivers are sized up against that limit, and their nets are routed again.
-extract_parasitics
-set routed_spef [file rootname $::env(FLOW_OUT)].routed.spef
-write_spef $routed_spef
-foreach corner $corners {
-    read_spef -corner [string tolower $corner] $routed_spef
-}
-set places [pin_places]
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set late [upsize_slew_drivers $routed_slew_limit $::env(FLOW_REPORTS)/repair_routed.late_slew]
-puts "repair: $late drivers sized up for slew on the routed wires"
+# 893 ps). Their drivers are sized up against that limit, and their nets are routed again. Hold
+# cells that the repair below adds are sized on the same estimate (893 ps: hold20117 at 437.5 ps
+# after one round), so the round is repeated on the new wires until none is over the limit.
+set late_rounds 3
+set late_round 0
+set late 1
+while {$late > 0 && $late_round < $late_rounds} {
+    incr late_round
+    extract_parasitics
+    set routed_spef [file rootname $::env(FLOW_OUT)].routed.spef
+    write_spef $routed_spef
+    foreach corner $corners {
+        read_spef -corner [string tolower $corner] $routed_spef
+    }
+    set places [pin_places]
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set late [upsize_slew_drivers $routed_slew_limit $::env(FLOW_REPORTS)/repair_routed.late_slew]
+    puts "repair: round $late_round: $late drivers sized up for slew on the routed wires"
 
-# A hold cell has no stronger twin, so one that still drives its wire over the limit gets a
-# buffer ahead of its loads, placed beside it.
-report_check_types -max_slew -violators -digits 1 > $::env(FLOW_REPORTS)/repair_routed.late_slew
-set in [open $::env(FLOW_REPORTS)/repair_routed.late_slew]
-set lines [split [read $in] \n]
-close $in
-set weak {}
-foreach line $lines {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-        continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction == output"] {
-        if {[matches_any [get_property [get_cells -of_objects $driver] ref_name] $hold_cells]} {
-            dict set weak [get_full_name $driver] 1
+    # A hold cell has no stronger twin, so one that still drives its wire over the limit gets a
+    # buffer ahead of its loads, placed beside it.
+    report_check_types -max_slew -violators -digits 1 > $::env(FLOW_REPORTS)/repair_routed.late_slew
+    set in [open $::env(FLOW_REPORTS)/repair_routed.late_slew]
+    set lines [split [read $in] \n]
+    close $in
+    set weak {}
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
         }
-    }
-}
-set buffered 0
-foreach driver [dict keys $weak] {
-    set net [get_nets -of_objects [get_pins $driver]]
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads] == 0} {
-        continue
-    }
-    set cell [insert_buffer -buffer_cell $late_slew_buffer -load_pins $loads \
-        -buffer_name late_slew_buffer -net_name late_slew_net]
-    # beside the hold cell, so that the weak output sees a short wire
-    set inst [$block findInst [get_full_name $cell]]
-    lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $driver]]]] getLocation] x y
-    $inst setLocation $x $y
-    foreach region [$block getRegions] {
-        foreach box [$region getBoundaries] {
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                [$block findGroup [$region getName]] addInst $inst
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction == output"] {
+            if {[matches_any [get_property [get_cells -of_objects $driver] ref_name] $hold_cells]} {
+                dict set weak [get_full_name $driver] 1
             }
         }
     }
-    incr buffered
-}
-puts "repair: $buffered buffers ahead of the loads of weak drivers"
-incr late $buffered
+    set buffered 0
+    foreach driver [dict keys $weak] {
+        set net [get_nets -of_objects [get_pins $driver]]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set cell [insert_buffer -buffer_cell $late_slew_buffer -load_pins $loads \
+            -buffer_name late_slew_buffer -net_name late_slew_net]
+        # beside the hold cell, so that the weak output sees a short wire
+        set inst [$block findInst [get_full_name $cell]]
+        lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $driver]]]] getLocation] x y
+        $inst setLocation $x $y
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    [$block findGroup [$region getName]] addInst $inst
+                }
+            }
+        }
+        incr buffered
+    }
+    puts "repair: round $late_round: $buffered buffers ahead of the loads of weak drivers"
+    incr late $buffered
+    if {$late == 0} {
+        break
+    }
 
-# Those changes can take a hold path under its margin again (893 ps top: u_slice1/lo_data[3]
-# into g_input[1]'s response queue at +5.2 ps here, +0.7 ps at sign-off).
-if {$late > 0} {
+    # Those changes can take a hold path under its margin again (893 ps top: u_slice1/lo_data[3]
+    # into g_input[1]'s response queue at +5.2 ps here, +0.7 ps at sign-off).
     set before [llength [$block getInsts]]
     repair_hold -hold_margin $routed_hold_margin -few_cells -skip_last_gasp
     set held [expr {[llength [$block getInsts]] - $before}]
-    puts "repair: $held hold buffers on the routed wires"
-}
-if {$late > 0} {
+    puts "repair: round $late_round: $held hold buffers on the routed wires"
+
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
@@ -207,7 +215,7 @@ if {$late > 0} {
             }
         }
     }
-    puts "repair: $rerouted nets routed again after sizing"
+    puts "repair: round $late_round: $rerouted nets routed again after sizing"
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
         -droute_end_iter $route_iterations -output_drc $::env(FLOW_REPORTS)/repair_routed.drc -verbose 1
