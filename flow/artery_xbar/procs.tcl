@@ -563,3 +563,50 @@ proc hold_left_to_signoff {} {
     }
     return $ports
 }
+
+# registers clocked through a clock gate, down its tree's buffers and inverters
+proc gated_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match INV* $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } elseif {[$inst findITerm CLK] ne "NULL" && [$iterm getMTerm] eq [[$inst findITerm CLK] getMTerm]} {
+                lappend registers [$inst getName]
+            }
+        }
+    }
+    return $registers
+}
+
+# the worst setup slack out of these registers and the worst hold slack into their data pins
+proc gated_register_slack {registers} {
+    set outputs {}
+    set inputs {}
+    foreach name $registers {
+        foreach pin [get_pins -quiet $name/*] {
+            set port [lindex [split [get_full_name $pin] /] end]
+            if {[get_property $pin direction] eq "output"} {
+                lappend outputs $pin
+            } elseif {$port ni {CLK SE}} {
+                lappend inputs $pin
+            }
+        }
+    }
+    return [list [worst_pin_slack $outputs slack_max] [worst_pin_slack $inputs slack_min]]
+}

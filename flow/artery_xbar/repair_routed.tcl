@@ -108,6 +108,61 @@ foreach slice [instances_of port_slice 8] {
     }
 }
 
+# A clock gate sits ahead of its registers' tree, so its enable is timed against a clock up to
+# 213 ps earlier than the flops that launch it (943 ps top: g_input[8]'s request queue slot
+# gate, -0.4 ps here and -12.9 ps at sign-off, where repair stopped on cost). A gate whose
+# enable reads under 10 ps gets one more buffer on its clock at a time, up to the setup margin,
+# kept only where that raises the worse of the enable's and the gated registers' setup slack and
+# the enable keeps the hold margin. The registers' data are repaired for hold after it.
+set gate_enable_margin 10
+set gate_buffers 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set name [$gate getName]
+    set enable [get_pins $name/ENA]
+    if {[get_property $enable slack_max] >= $gate_enable_margin} {
+        continue
+    }
+    for {set added 0} {$added < 2 && [get_property $enable slack_max] < $routed_setup_margin} {incr added} {
+        set registers [gated_registers $gate]
+        lassign [gated_register_slack $registers] register_setup register_hold
+        set before [expr {min([get_property $enable slack_max], $register_setup)}]
+        set clock_net [[$gate findITerm CLK] getNet]
+        set cell [insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $name/CLK] \
+            -buffer_name gate_clock -net_name gate_clock]
+        set inst [$block findInst [get_full_name $cell]]
+        lassign [$gate getLocation] x y
+        $inst setLocation $x $y
+        lassign [gated_register_slack $registers] register_setup register_hold
+        set after [expr {min([get_property $enable slack_max], $register_setup)}]
+        if {$after <= $before || [get_property $enable slack_min] < $routed_hold_margin} {
+            puts [format "repair: %s clock buffer taken back: setup %.1f to %.1f ps, enable hold %.1f ps" \
+                $name $before $after [get_property $enable slack_min]]
+            set added_net [[$gate findITerm CLK] getNet]
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $clock_net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $added_net
+            break
+        }
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    [$block findGroup [$region getName]] addInst $inst
+                }
+            }
+        }
+        puts [format "repair: %s clock later by one buffer, setup from %.1f to %.1f ps, registers' hold %.1f ps" \
+            $name $before $after $register_hold]
+        incr gate_buffers
+    }
+}
+if {$gate_buffers > 0} {
+    repair_hold -hold_margin $routed_hold_margin -few_cells -skip_last_gasp
+}
+
 detailed_placement
 global_route -end_incremental
 # the guides of this stage's nets, for the urgent-port change: the settled port registers'
