@@ -9,7 +9,7 @@ source scripts/steps.sh
 
 # the function checks need no layout, so they run beside the flow: the top's, and the urgent-port
 # revision's on its patched copy of the tree
-steps=${CI_STEPS:-function_top function_eco function_slice place_slice equiv_slice early_slice early_top floorplan scan_shift xcheck region_lookup ott_lists bench_mutants reset_crossing hold_census grade_early}
+steps=${CI_STEPS:-function_top function_eco function_slice bench place_slice equiv_slice early_slice early_top floorplan scan_shift xcheck region_lookup ott_lists bench_mutants reset_crossing hold_census grade_early}
 background_names=()
 background_pids=()
 background_starts=()
@@ -37,6 +37,9 @@ for step_name in $steps; do
     function_slice)
       step "$step_name" signoff_verdict "$out/$step_name" "PASS|OPEN|PARTIAL" signoff/port_slice.toml \
         --only lock,design,bench --out "$out/signoff_function_slice" ;;
+    bench)
+      # every testbench run, the reset and restart sweeps among them, which sign-off's bench leaves out
+      step "$step_name" make bench ;;
     place_slice)
       step "$step_name" make place-slice-checked ;;
     equiv_slice)
