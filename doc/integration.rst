@@ -171,8 +171,10 @@ reset alone  effect at the ports
              least the third rising edge of ``clk`` after the release, and an
              AXI ready rises within eight cycles of it. APB accesses to
              ``clk``-side registers complete with PSLVERR, and ``STATUS`` bit 0
-             reads 1 until the second ``pclk`` edge after the release.
-             ``pclk``-side registers keep their values.
+             reads 1 until the second ``pclk`` edge after the release. Later
+             ``clk``-side accesses wait for the restart, which ends at most 9
+             ``pclk`` cycles after the release (or after ``presetn`` rises,
+             where that is later). ``pclk``-side registers keep their values.
 ``presetn``  The APB interface clears and ``SCRATCH`` returns to 0. The fabric
              and the region table keep running, and a write that is crossing
              is applied whole or not at all. ``apb_pready`` is low until the
@@ -381,12 +383,14 @@ Main after release 1.1 holds the hold buffer recovery for release 1.2
 (``runs/hold_recovery.rst``), which is not cut, four mends of the RTL
 (``runs/rtl_mends.rst``), and the APB block's restart after a fabric reset
 with the partition's outline sized again for the mended netlist
-(``runs/reset_view_outline.rst``). Both levels and both revisions give
-SIGNOFF PASS at 943 ps (s36, t58 and e53), with every target met. At 893 ps
-the partition passes (g17), and the top and its revision (g18, g19) pass every
-check but ``levels``, because the partition's GDS was written again after g17;
-the grade is not signed off on this layout, and its post steps were not run.
-The grade's top closes with 3.8 ps of setup and 3.6 ps of hold. The top's output ports' hold is
+(``runs/reset_view_outline.rst``), and the restart's mend for close pulses
+of ``rst_n`` (``runs/restart_handshake.rst``). Both levels and both revisions
+give SIGNOFF PASS at 943 ps (s38, t60 and e54), with every target met, and at
+893 ps (g23, g24 and g22). The grade's top closes with 2.4 ps of setup (its
+revision 1.6 ps), and the project's flat timing of the grade misses by 0.1 ps
+of setup on ``p4_s_axi_wvalid`` and 16.7 ps of hold at FF on ``scan_in[33]``,
+with the link check failing at FF on three slices, so the grade is not
+signed off (``signoff/pending``). The top's output ports' hold is
 left to sign-off; an SoC that times those outputs against another reference
 register than the one nearest the mean clock arrival must check them again.
 

@@ -19,16 +19,15 @@ write of 0x0abcdef. An access that is waiting (``apb_pready`` low) as
 ``rst_n`` falls must end with PSLVERR, and 0x130 must read 0 after the reset.
 It was written from the interface document and run on the RTL before the mend:
 
-============================== ============================================== ================
-``rst_n`` falls after P0       before the mend                                after the mend
-============================== ============================================== ================
-0 to 14 ns, 4 ns, write        PSLVERR at P4 or P5, then 0x130 reads 0x0abcdef PSLVERR, reads 0
-30 to 48 ns, both widths, read OKAY at P6 with PRDATA 0                        PSLVERR
-49 ns, both widths, read       OKAY at P6 with 0x0123456                       PSLVERR
-30 to 49 ns, both widths,      OKAY at P6                                      PSLVERR
-write
-all 284 points                 95 fail                                         0 fail
-============================== ============================================== ================
+=============================== =============================================== ================
+``rst_n`` falls after P0        before the mend                                 after the mend
+=============================== =============================================== ================
+0 to 14 ns, 4 ns, write         PSLVERR at P4 or P5, then 0x130 reads 0x0abcdef PSLVERR, reads 0
+30 to 48 ns, both widths, read  OKAY at P6 with PRDATA 0                        PSLVERR
+49 ns, both widths, read        OKAY at P6 with 0x0123456                       PSLVERR
+30 to 49 ns, both widths, write OKAY at P6                                      PSLVERR
+all 284 points                  95 fail                                         0 fail
+=============================== =============================================== ================
 
 The configuration bus now stays disarmed after its reset until the APB side
 has answered a restart handshake, so a request that the APB side raised
@@ -113,8 +112,8 @@ t57   top          stopped: FAIL crossings                 \-       \-       \- 
 t58   top          SIGNOFF PASS, 29 checks                 +26.6    +8.1     40,009   99.99 mW
 e53   revision     SIGNOFF PASS, 30 checks                 +28.0    +7.9     +295     101.42 mW
 g17   partition    893 ps: SIGNOFF PASS, 28 checks         +12.0    +4.2     38,463   12.600 mW
-g18   top          893 ps: SIGNOFF FAIL, levels only           +3.8     +3.6     43,572   not kept
-g19   revision     893 ps: SIGNOFF FAIL, levels only           +2.6     +2.1     +293     not kept
+g18   top          893 ps: SIGNOFF FAIL, levels only       +3.8     +3.6     43,572   not kept
+g19   revision     893 ps: SIGNOFF FAIL, levels only       +2.6     +2.1     +293     not kept
 ===== ============ ======================================= ======== ======== ======== ==========
 
 Setup is at SS and hold the worst over the corners, in ps. At 943 ps static IR
@@ -141,7 +140,9 @@ check but ``levels``::
 A later layout run of the grade's top wrote the partition's GDS again at
 12:01 (the same layout), after g17 had judged the earlier file, so the grade
 is not signed off on this layout. Its partition sign-off and then both top
-runs must be repeated, and its post steps were not run.
+runs must be repeated, and its post steps were not run. The grade was laid
+out again with the restart change of ``runs/restart_handshake.rst`` and signed
+off there.
 
 Pictures: ``img/port_slice_outline.png`` (s36, routed partition),
 ``img/artery_xbar_final.png`` (t58) and ``img/artery_xbar_eco_reset_view.png``

@@ -1258,3 +1258,113 @@ keep it.
      - +293
      - 6,410.2
      - :doc:`reset_view_outline`
+   * - s37
+     - port_slice
+     - partition unchanged, --record: SIGNOFF PASS (ran before the restart RTL)
+     - +27.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 38,469
+     - 6,771.1
+     - :doc:`restart_handshake`
+   * - t59
+     - artery_xbar
+     - restart handshake, clock gate step, --record: SIGNOFF FAIL (levels: s37 ran on the earlier top RTL)
+     - +28.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 41,965
+     - 6,111.1
+     - :doc:`restart_handshake`
+   * - e54
+     - artery_xbar, urgent-port revision
+     - on t59, --record: SIGNOFF PASS
+     - +24.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - +292
+     - 6,150.6
+     - :doc:`restart_handshake`
+   * - s38
+     - port_slice
+     - s37 again on the restart RTL, --record: SIGNOFF PASS
+     - +27.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 38,469
+     - 6,771.1
+     - :doc:`restart_handshake`
+   * - t60
+     - artery_xbar
+     - t59 again after s38, --record: SIGNOFF PASS
+     - +28.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 41,965
+     - 6,111.1
+     - :doc:`restart_handshake`
+   * - g20
+     - port_slice, 893 ps grade
+     - partition unchanged, --record: SIGNOFF PASS (ran before the restart RTL)
+     - +12.0
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 38,463
+     - 6,846.3
+     - :doc:`restart_handshake`
+   * - g21
+     - artery_xbar, 893 ps grade
+     - restart handshake, late slew rounds, --record: SIGNOFF FAIL (levels: g20 ran on the earlier top RTL)
+     - +2.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 41,413
+     - 6,203.3
+     - :doc:`restart_handshake`
+   * - g22
+     - artery_xbar, urgent-port revision, 893 ps grade
+     - on g21, --record: SIGNOFF PASS
+     - +1.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - +292
+     - 6,242.6
+     - :doc:`restart_handshake`
+   * - g23
+     - port_slice, 893 ps grade
+     - g20 again on the restart RTL, --record: SIGNOFF PASS
+     - +12.0
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 38,463
+     - 6,846.3
+     - :doc:`restart_handshake`
+   * - g24
+     - artery_xbar, 893 ps grade
+     - g21 again after g23, --record: SIGNOFF PASS
+     - +2.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 41,413
+     - 6,203.3
+     - :doc:`restart_handshake`

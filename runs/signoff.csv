@@ -1,68 +1,68 @@
 name,figure,value
 artery_xbar,bench_burst_cycles,8
 artery_xbar,bench_latency_cycles,10
-artery_xbar,cell_area_um2,5965.65
+artery_xbar,cell_area_um2,6111.1
 artery_xbar,core_area_um2,110312
 artery_xbar,die_area_um2,110312
 artery_xbar,excepted_endpoints,723
 artery_xbar,exceptions,17
-artery_xbar,hold_slack_ns,0.008056
+artery_xbar,hold_slack_ns,0.008035
 artery_xbar,max_delays_ns,10.943
 artery_xbar,period_ns,0.943
-artery_xbar,power_mw,99.9885
-artery_xbar,setup_slack_ns,0.026562
-artery_xbar,synth_cells,25537
+artery_xbar,power_mw,100.052
+artery_xbar,setup_slack_ns,0.028486
+artery_xbar,synth_cells,26044
 artery_xbar,timed_endpoints,41255
-artery_xbar,wire_length_um,447970
+artery_xbar,wire_length_um,471739
 artery_xbar_1g12,bench_burst_cycles,8
 artery_xbar_1g12,bench_latency_cycles,10
-artery_xbar_1g12,cell_area_um2,6370.67
+artery_xbar_1g12,cell_area_um2,6203.34
 artery_xbar_1g12,core_area_um2,110312
 artery_xbar_1g12,die_area_um2,110312
 artery_xbar_1g12,excepted_endpoints,723
 artery_xbar_1g12,exceptions,17
-artery_xbar_1g12,hold_slack_ns,0.003571
+artery_xbar_1g12,hold_slack_ns,0.00901
 artery_xbar_1g12,max_delays_ns,10.893
 artery_xbar_1g12,period_ns,0.893
-artery_xbar_1g12,power_mw,5.55601
-artery_xbar_1g12,setup_slack_ns,0.003792
-artery_xbar_1g12,synth_cells,26123
+artery_xbar_1g12,power_mw,106.21
+artery_xbar_1g12,setup_slack_ns,0.002361
+artery_xbar_1g12,synth_cells,25742
 artery_xbar_1g12,timed_endpoints,41255
-artery_xbar_1g12,wire_length_um,518605
+artery_xbar_1g12,wire_length_um,469257
 artery_xbar_1g12_eco,bench_burst_cycles,8
 artery_xbar_1g12_eco,bench_latency_cycles,10
-artery_xbar_1g12_eco,cell_area_um2,6410.16
-artery_xbar_1g12_eco,cells_added_or_moved,293
+artery_xbar_1g12_eco,cell_area_um2,6242.6
+artery_xbar_1g12_eco,cells_added_or_moved,292
 artery_xbar_1g12_eco,core_area_um2,110312
 artery_xbar_1g12_eco,die_area_um2,110312
-artery_xbar_1g12_eco,excepted_endpoints,3957
+artery_xbar_1g12_eco,excepted_endpoints,3955
 artery_xbar_1g12_eco,exceptions,21
-artery_xbar_1g12_eco,hold_slack_ns,0.002098
+artery_xbar_1g12_eco,hold_slack_ns,0.00901
 artery_xbar_1g12_eco,max_delays_ns,10.893
 artery_xbar_1g12_eco,multicycles,4
 artery_xbar_1g12_eco,period_ns,0.893
-artery_xbar_1g12_eco,power_mw,7.24601
-artery_xbar_1g12_eco,setup_slack_ns,0.002587
-artery_xbar_1g12_eco,synth_cells,26119
+artery_xbar_1g12_eco,power_mw,107.783
+artery_xbar_1g12_eco,setup_slack_ns,0.001579
+artery_xbar_1g12_eco,synth_cells,26379
 artery_xbar_1g12_eco,timed_endpoints,41279
-artery_xbar_1g12_eco,wire_length_um,524567
+artery_xbar_1g12_eco,wire_length_um,475536
 artery_xbar_eco,bench_burst_cycles,8
 artery_xbar_eco,bench_latency_cycles,10
-artery_xbar_eco,cell_area_um2,6005.17
-artery_xbar_eco,cells_added_or_moved,295
+artery_xbar_eco,cell_area_um2,6150.6
+artery_xbar_eco,cells_added_or_moved,292
 artery_xbar_eco,core_area_um2,110312
 artery_xbar_eco,die_area_um2,110312
-artery_xbar_eco,excepted_endpoints,3959
+artery_xbar_eco,excepted_endpoints,3957
 artery_xbar_eco,exceptions,21
-artery_xbar_eco,hold_slack_ns,0.007919
+artery_xbar_eco,hold_slack_ns,0.008035
 artery_xbar_eco,max_delays_ns,10.943
 artery_xbar_eco,multicycles,4
 artery_xbar_eco,period_ns,0.943
-artery_xbar_eco,power_mw,101.422
-artery_xbar_eco,setup_slack_ns,0.02799
-artery_xbar_eco,synth_cells,25745
+artery_xbar_eco,power_mw,101.529
+artery_xbar_eco,setup_slack_ns,0.024761
+artery_xbar_eco,synth_cells,25792
 artery_xbar_eco,timed_endpoints,41279
-artery_xbar_eco,wire_length_um,453618
+artery_xbar_eco,wire_length_um,478109
 port_slice,bench_burst_cycles,8
 port_slice,bench_latency_cycles,10
 port_slice,cell_area_um2,6771.14
