@@ -16,6 +16,15 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+# trunk buffers that legalizing pushed across a fence, back on their tree's path (procs.tcl)
+for {set round 0} {$round < 3} {incr round} {
+    set moved [place_trunk_buffers $clock_trunk_detour]
+    if {![llength $moved]} {
+        break
+    }
+    puts "clock tree: trunk buffers moved, with the wire saved in um: $moved"
+}
+
 # port delays count from the mean arrival at the registers, which exists only now
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

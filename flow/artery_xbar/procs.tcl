@@ -153,6 +153,107 @@ proc clock_pin_arrival {pin corner} {
     expr {($early + $late) / 2}
 }
 
+# location of a pin or port in dbu: an instance pin's mean shape, else its cell's origin
+proc term_place {term} {
+    if {[string match *dbITerm* $term]} {
+        lassign [$term getAvgXY] found x y
+        if {!$found} {
+            lassign [[$term getInst] getLocation] x y
+        }
+    } else {
+        lassign [$term getFirstPinLocation] found x y
+    }
+    list $x $y
+}
+
+# Manhattan wire in dbu from a point to each of the given points
+proc wire_to {points x y} {
+    set sum 0
+    foreach point $points {
+        set sum [expr {$sum + abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    }
+    return $sum
+}
+
+proc middle_value {values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    set half [expr {$count / 2}]
+    if {$count % 2} {
+        return [lindex $values $half]
+    }
+    expr {([lindex $values [expr {$half - 1}]] + [lindex $values $half]) / 2.0}
+}
+
+# The tree builder's trunk buffers that serve several groups join none, and legalizing pushes one
+# that it put inside a fence out to the fence's edge, whichever edge is nearer to that spot. The
+# 893 ps top's first trunk buffer went so from the west end of the centre region to its east
+# end, 171 um from its driver and most of its sinks: 341 um more wire, and every register behind
+# it about 135 ps later at SS. Each trunk buffer outside the groups (one that drives other buffers
+# of the tree) moves to the point of least wire to its driver and sinks, or where that point lies
+# in a fence, to the fence's side with less wire, if that saves more than limit um. Legalizing
+# afterwards keeps it there, outside the fences. Returns the names moved and the wire saved.
+proc place_trunk_buffers {limit} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set boxes {}
+    foreach region [$::block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set moved {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$inst getGroup] ne "NULL" || ![$master isCoreAutoPlaceable] || [$inst findITerm A] eq "NULL"
+            || [$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"
+            || [[[$inst findITerm Y] getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set points {}
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach term [$input getITerms] {
+            if {[$term getIoType] eq "OUTPUT"} {
+                lappend points [term_place $term]
+            }
+        }
+        foreach term [$input getBTerms] {
+            lappend points [term_place $term]
+        }
+        set trunk 0
+        foreach term [$output getITerms] {
+            if {[$term getInst] eq $inst} {
+                continue
+            }
+            lappend points [term_place $term]
+            set other [[$term getInst] findITerm Y]
+            if {$other ne "NULL" && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+                set trunk 1
+            }
+        }
+        if {!$trunk} {
+            continue
+        }
+        set width [$master getWidth]
+        set x [expr {round([middle_value [lmap point $points {lindex $point 0}]]) - $width / 2}]
+        set y [expr {round([middle_value [lmap point $points {lindex $point 1}]])}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x + $width > $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                set west [expr {$x0 - $width}]
+                set x [expr {[wire_to $points $west $y] <= [wire_to $points $x1 $y] ? $west : $x1}]
+            }
+        }
+        lassign [$inst getLocation] x_now y_now
+        set saved [expr {([wire_to $points $x_now $y_now] - [wire_to $points $x $y]) / double($dbu)}]
+        if {$saved > $limit} {
+            $inst setLocation $x $y
+            lappend moved [$inst getName] [format %.1f $saved]
+        }
+    }
+    return $moved
+}
+
 # insertion delay of a block's earliest registers from its timing view: the rising table of
 # min_clock_tree_path on its clock pin, at the given slew
 proc view_insertion {file slew} {

@@ -65,6 +65,9 @@ set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_max_skew 25
 set clock_max_slew 45
+# A trunk buffer outside the groups moves where that saves more wire than this, in um: the
+# cluster diameter. At 943 ps the first trunk buffer is 10.6 um of wire off its best place.
+set clock_trunk_detour 40
 set slice_clock_buffer BUFx2_ASAP7_75t_L
 
 # The slices' earliest registers are clocked this much ahead of the top's mean. Their AXI inputs
