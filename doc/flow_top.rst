@@ -226,7 +226,8 @@ checkpoint          script                content
 =================== ===================== ===============================================
 checkpoint          script                content
 =================== ===================== ===============================================
-7_cts.odb           ``cts.tcl``           clock tree, slice clock alignment, chains in the
+7_cts.odb           ``cts.tcl``           clock tree, trunk buffers on the tree's path,
+                                          slice clock alignment, chains in the
                                           order of the tree, repair of slew, setup at SS
                                           and hold at SS and FF
 8_global_route.odb  ``global_route.tcl``  global routes, repair on their parasitics
@@ -319,6 +320,25 @@ slice's clock pin that much earlier than the top's registers. It balances by
 files (308 ps at SS, against 213 ps for ``min_clock_tree_path``, the slice's
 earliest flops). Left so, the slice flops run about 150 ps ahead of the
 top's registers and every link bit into the top misses hold.
+
+The tree builder puts each buffer whose sinks all lie in one region into that
+region's group, and leaves the trunk buffers that serve several groups in
+none. Legalizing pushes such a buffer out of the region it was put in, to
+that region's nearer edge from where it stood. On the 893 ps top the first
+trunk buffer (``clkbuf_1_0__f_clk``, which drives the leaves of the eight
+slices and the branch of the top's registers) went so from the centre
+region's west end to its east end, 171 um from its driver and from half of
+its sinks. That was 341 um more wire, the top's registers about 135 ps later
+at SS (mean 628 ps against 471 ps at 943 ps), eight alignment buffers ahead of
+four slices, and a tree whose long wires sped up less from SS to FF than the
+slices' cells did. Flat timing then read the slices up to 55.3 ps ahead of the
+top's link registers at FF. Right after the tree, each trunk buffer outside
+the groups therefore moves to the point of least wire to its driver and
+sinks, or to the region's side with less wire where that point lies inside a
+region, if the move saves more than the cluster diameter of 40 um
+(``clock_trunk_detour``). The log lists each move. At 893 ps the stage
+moves that buffer and saves 340.6 um; at 943 ps the same buffer stands
+10.6 um off its best place and nothing moves (``runs/clock_trunk.rst``).
 
 After the tree the clock stage therefore puts buffers (``BUFx2``, LVT) ahead of
 each slice's clock pin, one at a time, until the pin's arrival plus

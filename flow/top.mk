@@ -96,6 +96,16 @@ top-picture-final: $(TOP)/artery_xbar.final.png
 $(TOP)/artery_xbar.final.png: $(TOP_FINAL_DEF) flow/artery_xbar/picture.tcl
 	$(call draw_top,$(TOP_FINAL_DEF),0.2)
 
+# the clock trunk of the routed top: the nets that the clk port and the clock buffers outside the
+# groups drive, as straight lines over the fences and the slices' outlines
+# the machine's Python with KLayout's module, where the environment does not name it
+PYTHON_EXE ?= /opt/eda/bin/python3
+.PHONY: top-picture-clock
+top-picture-clock: $(TOP)/artery_xbar.clock.png
+$(TOP)/artery_xbar.clock.png: $(TOP_FINAL_DEF) $(ABSTRACT_LEF) flow/artery_xbar/picture_clock.py
+	@$(PYTHON_EXE) flow/artery_xbar/picture_clock.py $(TOP_FINAL_DEF) $@ \
+		$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ABSTRACT_LEF)
+
 # clock tree, routing and the final views of the top. From the tree on, the fast corner is loaded
 # too, and port delays count from the mean clock arrival of the built tree.
 TOP_BACKEND_ENV = FLOW_CORNERS="SS FF" FLOW_TREE_BUILT=1
