@@ -385,12 +385,13 @@ Main after release 1.1 holds the hold buffer recovery for release 1.2
 with the partition's outline sized again for the mended netlist
 (``runs/reset_view_outline.rst``), and the restart's mend for close pulses
 of ``rst_n`` (``runs/restart_handshake.rst``). Both levels and both revisions
-give SIGNOFF PASS at 943 ps (s38, t60 and e54), with every target met, and at
-893 ps (g23, g24 and g22). The grade's top closes with 2.4 ps of setup (its
-revision 1.6 ps), and the project's flat timing of the grade misses by 0.1 ps
-of setup on ``p4_s_axi_wvalid`` and 16.7 ps of hold at FF on ``scan_in[33]``,
-with the link check failing at FF on three slices, so the grade is not
-signed off (``signoff/pending``). The top's output ports' hold is
+give SIGNOFF PASS at 943 ps (s38, t60 and e54) and at 893 ps (g23, g25 and
+g26), with every target met and flat timing of both levels passing at both
+periods; the grade's top was laid out again with its first clock trunk
+buffer back on the tree's path (``runs/clock_trunk.rst``). The grade's
+revision closes with 1.8 ps of setup (flat timing 1.3 ps) and uses 88.6 ps of
+the allocator's reserve of 80 ps, which the grade's base covers with
+126.5 ps. The top's output ports' hold is
 left to sign-off; an SoC that times those outputs against another reference
 register than the one nearest the mean clock arrival must check them again.
 

@@ -142,7 +142,8 @@ The setup miss is on ``p4_s_axi_wvalid`` into ``u_slice4``'s W FIFO (revision
 -2.5 ps), and the hold miss at FF on ``scan_in[33]`` into ``g_input[5]``'s
 request queue (revision -15.4 ps), with the link check failing on
 ``u_slice2``, ``u_slice3`` and ``u_slice7``. Sign-off times the top against the
-partition's Liberty view and passes. The miss stands in ``signoff/pending``.
+partition's Liberty view and passes. The miss stood in ``signoff/pending``
+until the grade's top was laid out again (``clock_trunk.rst``).
 
 Excerpts: ``excerpts/port_slice_s38.txt``, ``excerpts/artery_xbar_t59.txt``,
 ``excerpts/artery_xbar_t60.txt``, ``excerpts/artery_xbar_eco_e54.txt``,
@@ -156,8 +157,9 @@ Pictures: ``img/artery_xbar_final.png`` (t60) and
 Not run
 -------
 
-* The 893 ps flat timing misses above were not mended; mending them changes
-  the grade's layout and needs every top run again.
+* The 893 ps flat timing misses above were not mended in these runs; the
+  grade's top and revision were laid out and signed off again for them
+  (``clock_trunk.rst``, runs g25 and g26).
 * ``make signoff`` and ``make signoff-1g12`` were not run as one command from
   a clean clone; the steps ran one by one on a build that kept its stages.
 * The hand-off views (``make handoff``) were not rebuilt.

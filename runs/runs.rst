@@ -1368,3 +1368,25 @@ keep it.
      - 41,413
      - 6,203.3
      - :doc:`restart_handshake`
+   * - g25
+     - artery_xbar, 893 ps grade
+     - trunk buffer on the tree's path, with g23, --record: SIGNOFF PASS
+     - +17.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 40,661
+     - 6,134.5
+     - :doc:`clock_trunk`
+   * - g26
+     - artery_xbar, urgent-port revision, 893 ps grade
+     - on g25, --record: SIGNOFF PASS
+     - +1.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - +292
+     - 6,173.8
+     - :doc:`clock_trunk`

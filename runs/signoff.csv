@@ -16,36 +16,36 @@ artery_xbar,timed_endpoints,41255
 artery_xbar,wire_length_um,471739
 artery_xbar_1g12,bench_burst_cycles,8
 artery_xbar_1g12,bench_latency_cycles,10
-artery_xbar_1g12,cell_area_um2,6203.34
+artery_xbar_1g12,cell_area_um2,6134.55
 artery_xbar_1g12,core_area_um2,110312
 artery_xbar_1g12,die_area_um2,110312
 artery_xbar_1g12,excepted_endpoints,723
 artery_xbar_1g12,exceptions,17
-artery_xbar_1g12,hold_slack_ns,0.00901
+artery_xbar_1g12,hold_slack_ns,0.008842
 artery_xbar_1g12,max_delays_ns,10.893
 artery_xbar_1g12,period_ns,0.893
-artery_xbar_1g12,power_mw,106.21
-artery_xbar_1g12,setup_slack_ns,0.002361
+artery_xbar_1g12,power_mw,106.154
+artery_xbar_1g12,setup_slack_ns,0.017116
 artery_xbar_1g12,synth_cells,25742
 artery_xbar_1g12,timed_endpoints,41255
-artery_xbar_1g12,wire_length_um,469257
+artery_xbar_1g12,wire_length_um,466622
 artery_xbar_1g12_eco,bench_burst_cycles,8
 artery_xbar_1g12_eco,bench_latency_cycles,10
-artery_xbar_1g12_eco,cell_area_um2,6242.6
+artery_xbar_1g12_eco,cell_area_um2,6173.81
 artery_xbar_1g12_eco,cells_added_or_moved,292
 artery_xbar_1g12_eco,core_area_um2,110312
 artery_xbar_1g12_eco,die_area_um2,110312
 artery_xbar_1g12_eco,excepted_endpoints,3955
 artery_xbar_1g12_eco,exceptions,21
-artery_xbar_1g12_eco,hold_slack_ns,0.00901
+artery_xbar_1g12_eco,hold_slack_ns,0.009031
 artery_xbar_1g12_eco,max_delays_ns,10.893
 artery_xbar_1g12_eco,multicycles,4
 artery_xbar_1g12_eco,period_ns,0.893
-artery_xbar_1g12_eco,power_mw,107.783
-artery_xbar_1g12_eco,setup_slack_ns,0.001579
+artery_xbar_1g12_eco,power_mw,107.676
+artery_xbar_1g12_eco,setup_slack_ns,0.001824
 artery_xbar_1g12_eco,synth_cells,26379
 artery_xbar_1g12_eco,timed_endpoints,41279
-artery_xbar_1g12_eco,wire_length_um,475536
+artery_xbar_1g12_eco,wire_length_um,472958
 artery_xbar_eco,bench_burst_cycles,8
 artery_xbar_eco,bench_latency_cycles,10
 artery_xbar_eco,cell_area_um2,6150.6
