@@ -137,6 +137,11 @@ Scan shift of every chain, the four-state reset checks, the revision's
 mutants and proof, the hold census and correlation, the allocator loop and
 the own cases pass.
 
+The hand-off views were collected again from these layouts (``make handoff
+handoff-urgent`` and ``make grade-1g12-handoff``). ``make ci`` on a clean
+clone of commit 019ac99 with an empty home folder gave 17 passed, 0 failed in
+14 min 39 s.
+
 Excerpts: ``excerpts/artery_xbar_1g12_g25.txt``,
 ``excerpts/artery_xbar_1g12_eco_g26.txt``,
 ``excerpts/flat_timing_1g12_g25_g26.txt`` and
@@ -150,7 +155,6 @@ Not run
   above.
 * ``make signoff-1g12`` was not run as one command from a clean clone; the
   steps ran one by one on a build that kept its stages.
-* The hand-off views (``make grade-1g12-handoff``) were not rebuilt.
 * The trunk step moves only trunk buffers. The leaf buffers that drive the
   slices' clock pins also stand outside the groups, and legalizing left two of
   them at 943 ps 47 um past their slice's pin on the far side of the centre
