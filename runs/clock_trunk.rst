@@ -142,19 +142,28 @@ handoff-urgent`` and ``make grade-1g12-handoff``). ``make ci`` on a clean
 clone of commit 019ac99 with an empty home folder gave 17 passed, 0 failed in
 14 min 39 s.
 
+Run g27 is one ``make signoff-1g12`` on a clean clone of commit d501d67, with
+an empty ``build/`` and an empty home folder: 21 passed, 0 failed in 1 h
+34 min. It rebuilt the partition, the top and the revision from synthesis;
+the partition's and both tops' final DEFs equal those of g23, g25 and g26 byte
+for byte, the three sign-off runs give SIGNOFF PASS with the same figures
+(partition +12.0 / +4.2 ps, 6,846.3 um2, 12.6 mW; top +17.1 / +8.8 ps;
+revision +1.8 / +9.0 ps, 292 added), flat timing gives the same figures, and
+the target checks, scan shift, reset checks, the revision's mutants, the
+allocator loop, the own cases and the hand-off pass.
+
 Excerpts: ``excerpts/artery_xbar_1g12_g25.txt``,
 ``excerpts/artery_xbar_1g12_eco_g26.txt``,
-``excerpts/flat_timing_1g12_g25_g26.txt`` and
-``excerpts/check_targets_1g12_g25.txt``. Picture: ``img/artery_xbar_1g12_final.png``
+``excerpts/flat_timing_1g12_g25_g26.txt``,
+``excerpts/check_targets_1g12_g25.txt`` and
+``excerpts/make_signoff_1g12_g27.txt``. Picture: ``img/artery_xbar_1g12_final.png``
 (g25).
 
 Not run
 -------
 
-* The 943 ps runs were not repeated; the layouts they judge are unchanged, as
-  above.
-* ``make signoff-1g12`` was not run as one command from a clean clone; the
-  steps ran one by one on a build that kept its stages.
+* The 943 ps runs were not repeated, and ``make signoff`` was not run from a
+  clean clone; the layouts that s38, t60 and e54 judge are unchanged, as above.
 * The trunk step moves only trunk buffers. The leaf buffers that drive the
   slices' clock pins also stand outside the groups, and legalizing left two of
   them at 943 ps 47 um past their slice's pin on the far side of the centre

@@ -1390,3 +1390,36 @@ keep it.
      - +292
      - 6,173.8
      - :doc:`clock_trunk`
+   * - g27
+     - port_slice, 893 ps grade
+     - make signoff-1g12 on a clean clone of d501d67, --record: SIGNOFF PASS
+     - +12.0
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 38,463
+     - 6,846.3
+     - :doc:`clock_trunk`
+   * - g27
+     - artery_xbar, 893 ps grade
+     - make signoff-1g12 on a clean clone of d501d67, --record: SIGNOFF PASS
+     - +17.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 40,661
+     - 6,134.5
+     - :doc:`clock_trunk`
+   * - g27
+     - artery_xbar, urgent-port revision, 893 ps grade
+     - make signoff-1g12 on a clean clone of d501d67, --record: SIGNOFF PASS
+     - +1.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - +292
+     - 6,173.8
+     - :doc:`clock_trunk`
